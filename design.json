@@ -9,13 +9,19 @@
     "rtl/sram_map.sv",
     "rtl/sram_bank.sv",
     "rtl/sram_word.sv",
+    "rtl/can_crc.sv",
+    "rtl/can_destuffer.sv",
+    "rtl/can_bit_timing.sv",
+    "rtl/can_frame_decoder.sv",
     "rtl/can_rx.sv",
     "rtl/can_merge.sv",
     "rtl/pdu_input.sv",
     "rtl/deadline_scan.sv",
     "rtl/event_arbiter.sv",
     "rtl/id_map.sv",
+    "rtl/prefix_adder.sv",
     "rtl/timing_unit.sv",
+    "rtl/route_table.sv",
     "rtl/route_correlator.sv",
     "rtl/event_buffer.sv",
     "rtl/config_ring.sv",
@@ -24,20 +30,42 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 8.333, "target_ns": 8.333},
-    {"port": "clk_ring", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk_core",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    },
+    {
+      "port": "clk_ring",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_ring_n", "active": "low", "sync": false}
+    {
+      "port": "rst_ring_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "mta_tb",
-    "files": ["model/mta_model.sv", "tb/can_bus_driver.sv", "tb/mta_tb.sv"],
+    "files": [
+      "model/mta_model.sv",
+      "tb/can_bus_driver.sv",
+      "tb/mta_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/mta_model.sv",
@@ -47,7 +75,18 @@
     "RM_IHPSG13_1P_512x64_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/mta/config.mk", "sdc": ["constraints/mta_func.sdc"]},
-  "goal": {"figure": "bench_accepted_events_per_1000_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/mta/config.mk",
+    "sdc": [
+      "constraints/mta_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_accepted_events_per_1000_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -195,9 +195,9 @@ PDU link
 A beat transfers at a rising edge of ``clk_core`` at which ``pdu_valid`` and
 ``pdu_ready`` are both high. The neighbor holds ``pdu_data`` stable while
 ``pdu_valid`` is high and ``pdu_ready`` is low, and may not drop ``pdu_valid``
-before the beat transfers. ``pdu_ready`` comes from a flop, and the block has
-room for two beats after it falls. ``pdu_ready`` is low in reset and during the
-init sweep. The header is stamped with the time-base value of the cycle in
+before the beat transfers. ``pdu_ready`` comes from a flop. It falls only when
+the link and skid registers both hold a beat, and the neighbor sends no beat
+while it is low. ``pdu_ready`` is low in reset and during the init sweep. The header is stamped with the time-base value of the cycle in
 which it transfers.
 
 .. list-table:: PDU header beat
@@ -315,7 +315,7 @@ CRC
    :header-rows: 1
 
    * - Frame
-     - Polynomial
+     - Polynomial (top term omitted)
      - Initial value
      - Bits covered
    * - Classical
@@ -323,12 +323,12 @@ CRC
      - 0
      - SOF to the end of the data field, without stuff bits
    * - FD, at most 16 data bytes
-     - CRC-17, 0x3685B
+     - CRC-17, 0x1685B
      - 1 followed by 16 zeros
      - SOF to the end of the data field with the dynamic stuff bits, then the
        stuff count and its parity bit, without fixed stuff bits
    * - FD, more than 16 data bytes
-     - CRC-21, 0x302899
+     - CRC-21, 0x102899
      - 1 followed by 20 zeros
      - As for CRC-17
 
@@ -351,7 +351,7 @@ channel that is disabled, or that leaves reset, waits the same way.
 Headers from all channels reach the event pipeline within 64 cycles of their
 frame end, in an order that is free between channels and in frame order within
 one channel. Each channel holds one header. A channel can finish a frame only
-every 40 nominal bits or more, so a header is never overwritten.
+every 30 nominal bit times or more, so a header is never overwritten.
 
 Event pipeline
 --------------
@@ -446,7 +446,8 @@ Let ``t`` be the event's timestamp, and ``A``, ``P`` and ``T`` the entry's last
 arrival, period and tolerance. An entry that is not enabled changes nothing.
 For an enabled entry:
 
-1. If ``seen`` is 0, the event sets ``seen`` and ``A = t`` and nothing else.
+1. If ``seen`` is 0, the event sets ``seen`` and ``A = t``, clears
+   ``missing_reported``, and changes nothing else.
 2. Otherwise the interval is ``I = t - A`` (48 bits, unsigned). The deviation
    ``D = I - P`` is taken in units of 128 cycles, ``J = floor(D / 128)``, and
    saturated to a signed 16-bit value. The jitter minimum becomes
@@ -454,6 +455,10 @@ For an enabled entry:
 3. If ``I > P + T`` (33-bit sum), the event is late: the late count increments
    (saturating at 0xFFFF) and a late record is made.
 4. ``A = t`` and ``missing_reported`` is cleared.
+
+The interval wraps modulo 2^48. An event stamped before ``A``, which can happen
+only when frames from two buses are mapped to one entry, therefore counts as
+late with ``J`` at its positive limit.
 
 Every event sees the result of every earlier token for the same entry, however
 close behind it is. The period and tolerance are the exception: an event that
@@ -488,7 +493,9 @@ destination entry). The route number is the source entry index.
   to 1.
 * Match: an event that hits any entry compares its entry index with the
   destination of every valid table entry. Among the matches, the oldest insert
-  is taken and freed, and the others stay. The latency is ``L = t - t_insert``.
+  is taken and freed, and the others stay. The latency is ``L = t - t_insert``
+  modulo 2^48, so a destination stamped before its source (frames on two buses)
+  gives a saturated latency.
   A destination event that enters e0 one to three cycles after its source event
   cannot match that source's insert, and from four cycles on it can. Two
   matching events in consecutive cycles take two different table entries.
