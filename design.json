@@ -56,15 +56,29 @@
   "bench": {
     "top": "mta_tb",
     "files": [
-      "model/mta_model.sv",
+      "tb/can_frame_pkg.sv",
       "tb/can_bus_driver.sv",
+      "tb/clock_reset_gen.sv",
+      "tb/pdu_driver.sv",
+      "tb/event_monitor.sv",
+      "tb/ring_host.sv",
+      "model/mta_model.sv",
       "tb/mta_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=same_entry",
+      "+test=ring",
+      "+test=correlator",
+      "+test=map_full",
+      "+test=deadline",
+      "+test=backpressure",
+      "+test=resets",
+      "+test=link_resets",
+      "+test=can_formats"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,0 +1,84 @@
+# Block settings for mta
+
+# Kit and macros
+set top mta
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set macro_masters {
+  RM_IHPSG13_1P_256x48_c2_bm_bist
+  RM_IHPSG13_1P_512x64_c2_bm_bist
+  RM_IHPSG13_2P_512x32_c2_bm_bist
+}
+set corner_files {
+  slow stdcell_slow_1p08V_125C slow_1p08V_125C
+  fast stdcell_fast_1p32V_m40C fast_1p32V_m55C
+  typ  stdcell_typ_1p20V_25C   typ_1p20V_25C
+}
+set flow_corners {slow fast}
+set threads $::env(NUM_CORES)
+
+# Constraints
+set flow_sdc constraints/mta_flow.sdc
+
+# Synthesis
+set clock_period_ps 8333
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_2}
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+
+# Layers
+set signal_layers Metal1-Metal5
+set pin_layer_vertical Metal2
+set pin_layer_horizontal Metal3
+set supply_pin_layer TopMetal1
+set forbidden_layers {TopMetal2}
+
+# Floorplan outline
+# The die height is set by the tallest macro column and stays fixed.
+# Synthesis then sets the width, so that cells, scan flops and macros fill 53% of the L.
+set target_utilization 0.53
+set utilization_tolerance 0.01
+set die_height 1710.0
+set core_margin 15.0
+set notch_width_fraction [expr {1.0 / 3.0}]
+set notch_height_fraction 0.5
+set scan_flop_area 63.504
+set macro_halo 5.0
+
+# Macro columns anchored to the west edge
+# Each entry: instance name pattern, x, y, orientation.
+set west_macros {
+  *u_arrival_high*       470      20 MX
+  *u_arrival_low*        470     500 R0
+  *u_tolerance*         1195      20 MX
+  *u_period*            1195     500 R0
+  *u_counts*            1920      20 MX
+  *u_jitter*            1920     500 R0
+  *u_route_bank1*        490     875 MX
+  *u_route_bank0*        490    1499 R0
+  *u_map_way1*          1314  875.22 MX
+  *u_map_way3*          1314    1151 R0
+  *u_map_way0*          1314 1290.22 MX
+  *u_map_way2*          1314    1571 R0
+}
+
+# Event banks anchored to the east edge
+# The event link leaves between them and the last timing stack.
+# x is the distance of the macro's west side from the east die edge.
+set east_macros {
+  *u_event_bank1*        840      20 MX
+  *u_event_bank0*        840     560 R0
+}
+set event_link_gap 55.0
+
+# Pin ranges
+set can_column_width 450.0
+set ring_pin_span {40.0 430.0}
+set core_clock_gap {1155.0 1195.0}
+
+# Scan
+set asynchronous_ports {can_rx* rst_core_n rst_ring_n}
+set synchronizer_first_stages {*first_stage*}
+
+# Placement
+set place_density 0.60
