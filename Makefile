@@ -98,5 +98,12 @@ check-floorplan-selftest: place
 ci-checks-selftest: place
 	scripts/ci_checks_selftest.sh
 
+# Cell count per unit, for the size records
+unit-cells: $(BUILD_DIR)/unit_cells.txt
+
+$(BUILD_DIR)/unit_cells.txt: $(RTL_FILES) scripts/unit_cells.tcl flow/$(BLOCK)/settings.tcl
+	@mkdir -p $(BUILD_DIR)
+	yosys -c scripts/unit_cells.tcl > $(BUILD_DIR)/unit_cells.log 2>&1 || (tail -20 $(BUILD_DIR)/unit_cells.log; exit 1)
+
 clean-flow:
 	rm -rf $(BUILD_DIR)

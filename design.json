@@ -66,20 +66,23 @@
       "tb/mta_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/map_keys.hex"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
       "+test=same_entry",
-      "+test=ring",
-      "+test=correlator",
+      "+test=can_formats",
       "+test=map_full",
+      "+test=correlator",
       "+test=deadline",
       "+test=backpressure",
+      "+test=ring",
       "+test=resets",
-      "+test=link_resets",
-      "+test=can_formats"
-    ]
+      "+test=link_resets"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/mta_model.sv",

@@ -44,7 +44,8 @@ window:
    later.
 
 Every reset is counted from the clock edge at which the synchronized reset
-asserts. The minimum length of each reset, with both clocks running, is:
+asserts. ``pdu_ready``, ``event_valid`` and ``ring_out_valid`` are low after
+the third edge of their clock that follows the fall of the reset pin. The minimum length of each reset, with both clocks running, is:
 
 .. list-table::
    :header-rows: 1
@@ -487,7 +488,7 @@ A route is set on its source entry by ``ENTRY_CONTROL`` (route source and
 destination entry). The route number is the source entry index.
 
 * Insert: an event that hits an enabled route-source entry inserts
-  ``{destination, t, route}`` into a free table entry at e7. The table holds 24
+  ``{destination, t, route}`` into a free table entry at e7. The table holds 16
   entries. If all are taken, the insert is refused, ``TABLE_FULL`` increments
   (saturating), and a table-full record is made when the counter goes from 0
   to 1.
@@ -608,7 +609,8 @@ its place finds the next message at the next byte with bit 7 set.
      - 1 (start)
    * - 0
      - 6:4
-     - Command: 1 write, 2 read, 3 fetch, others ignored
+     - Command: 1 write, 2 read, 3 fetch. A message with another command is
+       passed on unchanged
    * - 0
      - 3:0
      - Station number. This block is station 5
@@ -654,9 +656,18 @@ passes:
        Nothing was taken. Send that request and this message again
    * - 5
      - ``BAD``
-     - Unknown command or address. Nothing was taken
+     - Unknown address, or a write to a read-only register. Nothing was
+       taken
 
-A read places the register's value in the station's read buffer. A later fetch
+When more than one status applies, the first in this order is given:
+``ABORTED``, ``NOT_READY``, then for a fetch ``DONE``, ``BUSY`` or ``BAD``
+(decided when byte 3 passes), and for a write or read ``BUSY``, ``BAD``, then
+``DONE``. ``ABORTED`` is given once, to the next addressed message of any
+command. A fetch is answered ``BUSY`` while any accepted request, a write
+included, is still in progress.
+
+A read places the register's value in the station's read buffer. A new read
+replaces data that was not fetched. A later fetch
 message returns it in bytes 3 to 7 with status ``DONE`` and empties the buffer.
 A fetch with no read outstanding returns ``BAD``. A write is complete when the
 next message addressed to the station is not answered ``BUSY``.
@@ -733,7 +744,9 @@ Addresses are 14 bits and registers 32 bits. Entry registers repeat for the
 
 ``ENTRY_CONTROL`` write data: enabled (bit 0), route source (bit 1), route
 destination entry (bits 10:2). A write sets these flags, sets the last arrival
-to the token's time, and clears ``seen`` and ``missing_reported``. A read
+to the token's time, and clears ``seen`` and ``missing_reported``. The time of
+a slot token is the time-base value in the cycle in which the arbiter issues
+it into e0. A read
 returns the arrival-high word: last arrival bits 47:32 (15:0), enabled (16),
 ``seen`` (17), ``missing_reported`` (18), route source (19), route destination
 entry (28:20).

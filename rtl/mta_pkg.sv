@@ -9,7 +9,7 @@ package mta_pkg;
   localparam int BUS_WIDTH = 5;
   localparam int ADDRESS_WIDTH = 14;
   localparam int GUARD_CYCLES = 256;
-  localparam int TABLE_DEPTH = 24;
+  localparam int TABLE_DEPTH = 16;
 
   // token kinds in the event pipeline
   localparam logic [2:0] TOKEN_NONE = 3'd0;

@@ -1,0 +1,54 @@
+// CAN bus driver
+module can_bus_driver (
+  output logic rx = 1'b1
+);
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import can_frame_pkg::*;
+
+  real nominal_bit_ns = 1000.0;
+  real data_bit_ns = 200.0;
+
+  // Sample points as a fraction of the bit, needed for the bits that switch the rate
+  real nominal_sample_point = 0.75;
+  real data_sample_point = 0.75;
+
+  // A rate switch takes effect at the sample point, so BRS and the CRC delimiter
+  // are part nominal and part data bit, as ISO 11898-1 has the transmitter do.
+  function automatic real bit_length(input bit_rate_e rate);
+    case (rate)
+      RATE_DATA: return data_bit_ns;
+      RATE_TO_DATA: return nominal_sample_point * nominal_bit_ns + (1.0 - data_sample_point) * data_bit_ns;
+      RATE_TO_NOMINAL: return data_sample_point * data_bit_ns + (1.0 - nominal_sample_point) * nominal_bit_ns;
+      default: return nominal_bit_ns;
+    endcase
+  endfunction
+
+  task automatic send_idle(input int bits);
+    rx = 1'b1;
+    #(bits * nominal_bit_ns);
+  endtask
+
+  task automatic send_frame(input bit ide, input bit [28:0] id, input bit fd, input bit brs,
+                            input bit rtr, input bit [3:0] dlc, input bit [7:0] data[64],
+                            input int error_kind, output realtime delimiter_time);
+    can_bit_queue_t frame;
+    realtime start;
+    real elapsed;
+
+    encode_frame(ide, id, fd, brs, rtr, dlc, data, error_kind, frame);
+    delimiter_time = 0.0;
+
+    // Wait for absolute bit ends so that rounding to 1 ps never accumulates
+    start = $realtime;
+    elapsed = 0.0;
+    foreach (frame[i]) begin
+      if (frame[i].timed) delimiter_time = $realtime;
+      rx = frame[i].value;
+      elapsed += bit_length(frame[i].rate);
+      #(start + elapsed - $realtime);
+    end
+  endtask
+
+endmodule
