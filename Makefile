@@ -98,6 +98,15 @@ check-floorplan-selftest: place
 ci-checks-selftest: place
 	scripts/ci_checks_selftest.sh
 
+# Continuous integration: the sign-off command on the sources, the flow through
+# global placement with its checks, early sign-off on the placed database, and
+# the floorplan and CI checks seen to fail on bad inputs
+ci:
+	signoff run signoff/mta.toml --only lock,design,bench,mutants -j 8
+	$(MAKE) ci-flow
+	signoff run signoff/mta.toml --early $(BUILD_DIR)/placed.odb -j 8
+	$(MAKE) check-floorplan-selftest ci-checks-selftest
+
 # Cell count per unit, for the size records
 unit-cells: $(BUILD_DIR)/unit_cells.txt
 
