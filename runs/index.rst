@@ -1,0 +1,39 @@
+Runs
+====
+
+Each run that decided something has a record in this folder. Slack is in ns at
+the slow corner (setup) and the fast corner (hold), with scan flops, 5% OCV and
+the specification's uncertainty. Before the clock tree, clocks are ideal and
+hold is not yet repaired. Area is the standard-cell area at the floorplan, with scan flops and tie cells, without
+the 1.788 mm2 of macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cell area (mm2)
+   * - `01 <01-trial-synthesis.rst>`_
+     - f9c021d, correlator depth 24
+     - Global placement
+     - -0.109
+     - -0.38
+     - -0.203
+     - not routed
+     - not routed
+     - 1.102
+   * - `02 <02-depth-16-placement.rst>`_
+     - c7d6d79, correlator depth 16
+     - Global placement
+     - -0.312
+     - -1.11
+     - -0.215
+     - not routed
+     - not routed
+     - 1.029
