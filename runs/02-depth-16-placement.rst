@@ -2,7 +2,7 @@ Run 02: correlator depth 16 through global placement
 ====================================================
 
 The RTL of commit c7d6d79 (correlator depth 16) was taken through ``make
-ci-flow`` on 8 threads in 16 minutes: synthesis, the L floorplan, scan
+ci-flow`` on 8 threads in about 20 minutes: synthesis, the L floorplan, scan
 replacement, the power grid, global placement with timing repair, scan
 stitching and the CI checks.
 
