@@ -44,3 +44,41 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into sixteen chains after global placement"
+
+# Clock-domain crossings and asynchronous inputs
+[[crossing]]
+scheme = "synchroniser"
+from = ["can_rx"]
+reason = "CAN receive lines come from the transceiver pads with no relation to clk_core"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ring_n"]
+modes = ["func"]
+reason = "each reset pin enters a two-flop synchronizer of its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_ring.request"]
+reason = "ring request flag, synchronized in clk_core before the core copies the request register"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_station.acknowledge", "u_core_station.core_ready"]
+reason = "acknowledge and core-ready flags, synchronized in clk_ring"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_ring.request_write", "u_config_ring.request_address", "u_config_ring.request_data"]
+reason = "held while the request flag is up; the core copies them only after it has seen the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_station.acknowledge_data"]
+reason = "held while the acknowledge is up; the ring station captures it only after it has seen the synchronized acknowledge"
+
+# PDU header bits that the block does not read
+[[allow]]
+what = "unread_input"
+names = ["pdu_data[30]", "pdu_data[31]", "pdu_data[32]", "pdu_data[33]", "pdu_data[34]", "pdu_data[35]", "pdu_data[36]", "pdu_data[37]", "pdu_data[38]", "pdu_data[39]", "pdu_data[40]", "pdu_data[41]", "pdu_data[42]", "pdu_data[43]", "pdu_data[44]", "pdu_data[45]", "pdu_data[46]", "pdu_data[47]", "pdu_data[49]", "pdu_data[50]", "pdu_data[51]", "pdu_data[52]", "pdu_data[53]", "pdu_data[54]", "pdu_data[55]", "pdu_data[56]", "pdu_data[57]", "pdu_data[58]", "pdu_data[59]", "pdu_data[60]", "pdu_data[61]", "pdu_data[62]", "pdu_data[63]"]
+reason = "reserved bits of the PDU header beat, and the length code, which no record or map key carries"
