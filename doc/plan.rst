@@ -141,7 +141,7 @@ Units
      - Six timing banks, forwarding, interval and jitter update, late and
        missing records
    * - ``route_correlator``
-     - 24-entry flop table with insertion order, match, timeout sweep, route
+     - 16-entry flop table with insertion order, match, timeout sweep, route
        memory on two single-port banks with a live-value table
    * - ``event_buffer``
      - Record merge queue, 1024-record FIFO on two banks, output prefetch
@@ -149,6 +149,13 @@ Units
      - Ring station in ``clk_ring`` and the request side of the crossing
    * - ``core_station``
      - Acknowledge side of the crossing, global registers, init sweep
+
+The correlator depth is the sizing parameter of the block, with 16 to 28
+entries accepted. The first synthesis at the planned 24 entries gave about
+52,400 cells, far above the planned 32,000, because each CAN channel took
+about 1,300 cells instead of 950 and each correlator entry about 400 instead
+of 240. The depth is therefore 16, the value that comes nearest the plan, and
+the block holds about 49,000 cells (runs 01 and 02).
 
 SRAMs, clock gates and synchronizers sit behind the wrappers ``sram_map``,
 ``sram_bank``, ``sram_word``, ``clock_gate`` and ``sync_cell``. Clock gates
@@ -204,7 +211,14 @@ Floorplan
 ---------
 
 The outline is an L. The host-interface and capture-memory controller occupies
-a notch in the northeast corner, a third of the width and half the height. The
+a notch in the northeast corner, a third of the width and half the height.
+The die height of 1710 um is set by the tallest macro column. The width
+follows from the synthesized cell area, counted with scan flops and tie cells,
+so that cells and macros fill 53% of the L's core area (the core is 15 um
+inside the die). With 1.029 mm2 of cells and 1.788 mm2 of macros the core L
+is 5.315 mm2, and the die is 3847.68 um wide with the notch corner at
+x 2565.12, y 855 (run 02). The die and core are polygons, so the notch edges
+are die boundary and carry the ``pdu_`` and ``event_`` pins. The
 floorplan is drawn from the data flow: CAN receivers in a column at the west
 edge beside their pins, the timing banks in three stacks along the south with
 their pins facing one horizontal channel, the map column between the route
@@ -216,7 +230,7 @@ channel that leads to the event pins on the notch's south-facing edge.
    :header-rows: 1
 
    * - Region or macro
-     - Place (first cut, um)
+     - Place (um)
      - Orientation
    * - CAN column
      - x 0 to 450, full height, ``can_rx`` pins on the west edge
@@ -227,7 +241,8 @@ channel that leads to the event pins on the notch's south-facing edge.
        ``u_period``, ``u_jitter`` at y 500
      - Lower MX, upper R0, pins facing the channel at y 240 to 500
    * - Event banks
-     - x 2660, ``u_event_bank1`` at y 20, ``u_event_bank0`` at y 560
+     - 840 um west of the east edge, ``u_event_bank1`` at y 20,
+       ``u_event_bank0`` at y 560
      - Bank 1 MX, bank 0 R0, facing one channel
    * - Route banks and correlator
      - x 490, ``u_route_bank1`` at y 875 (MX), ``u_route_bank0`` at y 1499 (R0)
@@ -237,8 +252,8 @@ channel that leads to the event pins on the notch's south-facing edge.
        around a channel at y 994 to 1151
      - R0 above each channel, MX below
    * - Arbiter zone
-     - x 1910 to 2333, y 855 to 1710, ``pdu_`` pins on the notch's
-       west-facing edge
+     - From the map column to the notch, y 855 to 1710, ``pdu_`` pins on the
+       notch's west-facing edge
      -
    * - Ring and test pins
      - South edge, x 40 to 430
