@@ -120,7 +120,7 @@ module timing_unit
   // decided one stage early.
   logic [1:0] forward_valid;
   logic [1:0][8:0] forward_entry;
-  entry_state_t forward_state [3];
+  entry_state_t [2:0] forward_state;
   logic write_arrival_low;
   logic write_arrival_high;
   logic write_counts;

@@ -27,15 +27,6 @@ for file in $sources; do
 done
 step "$(echo $sources | wc -w) RTL files from design.json"
 
-# Declare forward_state as a packed array in a run-time copy of timing_unit.sv
-# Icarus 13 aborts (elab_expr.cc assertion) on a member select of an unpacked array of packed structs.
-# Both forms index the three entries alike, and the copy is used only when the declaration is found.
-if grep -qE '^ *entry_state_t forward_state \[3\];' rtl/timing_unit.sv; then
-  sed -E 's/^( *)entry_state_t forward_state \[3\];/\1entry_state_t [2:0] forward_state;/' rtl/timing_unit.sv > "$work/timing_unit.sv"
-  sources=$(echo "$sources" | sed "s#rtl/timing_unit.sv#$work/timing_unit.sv#")
-  step "declared forward_state packed in $work/timing_unit.sv"
-fi
-
 # Collect the SRAM and clock gate models
 models=
 for macro in $(grep -ohE 'RM_IHPSG13_[A-Za-z0-9_]+' $sources | sort -u); do
