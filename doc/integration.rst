@@ -1,0 +1,75 @@
+Integration notes
+=================
+
+``mta`` is delivered as one flat hard block in IHP SG13G2. This document tells
+you what the chip must provide around it. Ports, registers and behaviour are
+specified in *Interface of the message timing analyzer*, and the floorplan and
+budgets in *Message timing analyzer plan*.
+
+Outline and neighbors
+---------------------
+
+The block is an L. Its die and core areas are polygons, so the notch in the
+northeast corner is outside the block and belongs to the host-interface and
+capture-memory controller. The notch is a third of the die width and half its
+height. The block draws nothing in the notch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+   * - ``can_rx[15:0]``
+     - West edge, one pin per channel, toward the transceiver pads
+   * - ``pdu_*``
+     - The notch's west-facing edge
+   * - ``event_*``
+     - The notch's south-facing edge
+   * - ``ring_*``, ``scan_*``, ``test_mode``, ``clk_ring``, ``rst_ring_n``
+     - South edge, x 40 to 430 um
+   * - ``clk_core``, ``rst_core_n``
+     - South edge, in the gap at x 1155 to 1195 um
+
+Signal pins are on Metal2 (south and north-facing edges) and Metal3 (west and
+east-facing edges).
+
+Clocks and resets
+-----------------
+
+``clk_core`` (120 MHz) and ``clk_ring`` (25 MHz) are asynchronous to each
+other. The block synchronizes both edges of each reset inside, so you can
+drive ``rst_core_n`` and ``rst_ring_n`` from any source, with the minimum
+lengths that the specification gives. The CAN receive lines are synchronized
+inside as well.
+
+The port budgets count from the mean clock arrival at the block's registers:
+the PDU inputs may arrive up to 2.9 ns after the clock edge, and the event
+outputs must be captured 3.3 ns before it. Drive every input with at least the
+strength of ``sg13g2_buf_2``, and keep each output's load near 10 fF.
+
+Power
+-----
+
+The block's supply pins VDD and VSS are on TopMetal1. Connect them from the
+chip's TopMetal2 grid with vias only. TopMetal2 is the chip's, and the block
+holds no shape on it, so the kit's TopMetal2 spacing rule (TM2.bR) is set by
+the chip's straps alone. The static IR drop limit of 3% per rail is shared
+between the chip's grid and the block's: the block's own share is measured from
+feed points that stand for the chip's TopMetal2 straps.
+
+Test
+----
+
+Every flop is a scan flop in one of sixteen chains: ``scan_in[14:0]`` to
+``scan_out[14:0]`` on ``clk_core`` and ``scan_in[15]`` to ``scan_out[15]`` on
+``clk_ring``. Hold ``test_mode`` and ``scan_en`` low in functional operation.
+In ``test_mode`` each reset pin drives its domain's resets directly. Shift runs
+at 25 MHz on both clocks.
+
+Views
+-----
+
+``make views`` writes the hand-off views of stepping A into
+``build/flow/handoff``: GDS, LEF abstract, Liberty at the slow, typical and
+fast corners (each written in a session of its own), netlist, SPEF per corner
+and the SDC of each mode.
