@@ -80,7 +80,8 @@
       "+test=backpressure",
       "+test=ring",
       "+test=resets",
-      "+test=link_resets"
+      "+test=link_resets",
+      "+test=can_channels"
     ],
     "timescale": "1ns/1ps"
   },

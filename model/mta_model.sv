@@ -97,6 +97,7 @@ module mta_model;
   int route_count[512];
   bit route_known[512];
   bit external_route[512];
+  bit external_entry[512];
 
   // map and globals
   bit [47:0] map_word[4][256];
@@ -221,6 +222,7 @@ module mta_model;
       period_written[i] = 0;
       tolerance_written[i] = 0;
       external_route[i] = 0;
+      external_entry[i] = 0;
     end
     core_reset();
     now = 0;
@@ -329,7 +331,7 @@ module mta_model;
       item.record_time = record.t;
       item.t_lo = cycle;
       push(item);
-    end else if ((kind == 4 || kind == 5) && external_route[word[60:52]]) begin
+    end else if ((kind == 4 || kind == 5) && external_route[word[60:52]] || kind == 1 && external_entry[word[60:52]]) begin
       external.push_back(record);
     end else if (kind == 1 || kind == 4 || kind == 5) begin
       observed.push_back(record);
@@ -454,6 +456,8 @@ module mta_model;
       return;
     end
     hits_processed++;
+    if (external_entry[index])
+      return;
     e0_lo = item.t_lo;
     e0_hi = item.is_can ? item.t_hi + 72 : item.t_hi + pdu_slack;
 
@@ -737,6 +741,10 @@ module mta_model;
     index = int'(address[8:0]);
     value = 0;
     mask = 32'hFFFFFFFF;
+    if (address < 14'h0C00 && external_entry[index]) begin
+      mask = 0;
+      return;
+    end
     if (address < 14'h0200) begin
       value = 32'(period[index]);
       if (!period_written[index])

@@ -14,6 +14,13 @@ module can_bus_driver (
   real nominal_sample_point = 0.75;
   real data_sample_point = 0.75;
 
+  // Leave out the error flag and go recessive at once after an error, to shorten long error runs
+  bit quick_recovery = 0;
+
+  // Delay the recessive-to-dominant edges after the start of frame, a phase error that the
+  // receiver must resynchronize to. The dominant bit is shortened by the same time.
+  real dominant_delay_ns = 0.0;
+
   // A rate switch takes effect at the sample point, so BRS and the CRC delimiter
   // are part nominal and part data bit, as ISO 11898-1 has the transmitter do.
   function automatic real bit_length(input bit_rate_e rate);
@@ -40,11 +47,21 @@ module can_bus_driver (
     encode_frame(ide, id, fd, brs, rtr, dlc, data, error_kind, frame);
     delimiter_time = 0.0;
 
+    // cut the frame at its error flag and send only the recessive bits that the receiver waits for
+    if (quick_recovery && error_kind != ERROR_NONE) begin
+      while (frame.size() > 0 && !frame[$].timed)
+        void'(frame.pop_back());
+      void'(frame.pop_back());
+      repeat (11) frame.push_back(make_bit(1'b1, KIND_FRAME, RATE_NOMINAL));
+    end
+
     // Wait for absolute bit ends so that rounding to 1 ps never accumulates
     start = $realtime;
     elapsed = 0.0;
     foreach (frame[i]) begin
       if (frame[i].timed) delimiter_time = $realtime;
+      if (dominant_delay_ns > 0.0 && i > 0 && rx && !frame[i].value)
+        #(dominant_delay_ns);
       rx = frame[i].value;
       elapsed += bit_length(frame[i].rate);
       #(start + elapsed - $realtime);

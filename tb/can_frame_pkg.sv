@@ -9,6 +9,7 @@ package can_frame_pkg;
   localparam int ERROR_FIXED_STUFF = 3;
   localparam int ERROR_STUFF_COUNT = 4;
   localparam int ERROR_DELIMITER = 5;
+  localparam int ERROR_LEADING_STUFF = 6;
 
   // Length class of a bus bit
   typedef enum bit [1:0] {
@@ -141,7 +142,7 @@ package can_frame_pkg;
     can_bit_t item;
 
     frame = {};
-    if (error_kind < ERROR_NONE || error_kind > ERROR_DELIMITER)
+    if (error_kind < ERROR_NONE || error_kind > ERROR_LEADING_STUFF)
       $fatal(1, "can_frame_pkg: unknown error kind %0d", error_kind);
     if (!fd && (error_kind == ERROR_FIXED_STUFF || error_kind == ERROR_STUFF_COUNT))
       $fatal(1, "can_frame_pkg: error kind %0d needs an FD frame", error_kind);
@@ -217,6 +218,9 @@ package can_frame_pkg;
       end else begin
         frame[bad].value = frame[bad - 1].value;
       end
+    end else if (error_kind == ERROR_LEADING_STUFF) begin
+      for (int i = 1; i <= 5; i++) frame[i].value = 1'b0;
+      bad = 5;
     end else if (error_kind == ERROR_FIXED_STUFF) begin
       for (int i = frame.size() - 1; i >= 0 && bad < 0; i--)
         if (frame[i].kind == KIND_FIXED_STUFF) bad = i;

@@ -4,6 +4,8 @@
 
 module mta_tb;
 
+  import can_frame_pkg::*;
+
   localparam bit [6:0] DONE = 7'd1;
   localparam bit [6:0] BUSY = 7'd2;
   localparam bit [6:0] NOT_READY = 7'd3;
@@ -48,6 +50,8 @@ module mta_tb;
   logic ring_out_valid;
   logic [7:0] ring_out_data;
   logic [15:0] scan_out;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
 
   clock_reset_gen u_clock (
     .clk_core(clk_core),
@@ -72,8 +76,8 @@ module mta_tb;
     .ring_in_data(ring_in_data),
     .ring_out_valid(ring_out_valid),
     .ring_out_data(ring_out_data),
-    .scan_en(1'b0),
-    .test_mode(1'b0),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
     .scan_in(16'h0000),
     .scan_out(scan_out)
   );
@@ -114,10 +118,26 @@ module mta_tb;
     bit [3:0] dlc;
     int error_kind;
     real delay_ns;
+    bit ignored;
   } can_job_t;
 
   can_job_t can_jobs[16][$];
   int can_pending = 0;
+
+  // bus timing of each channel as its registers hold it: bit lengths and sample points
+  real can_bit_ns[16][2];
+  real can_sample_point[16][2];
+  real can_clock_error[16];
+  real can_dominant_delay_ns = 0.0;
+  bit can_quick_recovery = 0;
+
+  initial begin
+    for (int c = 0; c < 16; c++) begin
+      can_bit_ns[c] = '{1000.0, 200.0};
+      can_sample_point[c] = '{0.75, 0.75};
+      can_clock_error[c] = 0.0;
+    end
+  end
 
   for (genvar c = 0; c < 16; c++) begin : g_can
     can_bus_driver u_driver (.rx(can_rx[c]));
@@ -127,14 +147,22 @@ module mta_tb;
         can_job_t job;
         bit [7:0] data[64];
         realtime delimiter;
+        real sample;
         wait (can_jobs[c].size() > 0);
         job = can_jobs[c][0];
         if (job.delay_ns > 0.0)
           #(job.delay_ns);
         foreach (data[i])
           data[i] = 8'($urandom);
+        u_driver.nominal_bit_ns = can_bit_ns[c][0] * (1.0 + can_clock_error[c]);
+        u_driver.data_bit_ns = can_bit_ns[c][1] * (1.0 + can_clock_error[c]);
+        u_driver.nominal_sample_point = can_sample_point[c][0];
+        u_driver.data_sample_point = can_sample_point[c][1];
+        u_driver.quick_recovery = can_quick_recovery;
+        u_driver.dominant_delay_ns = can_dominant_delay_ns;
         u_driver.send_frame(job.ide, job.id, job.fd, job.brs, job.rtr, job.dlc, data, job.error_kind, delimiter);
-        can_finished(c, job, delimiter);
+        sample = (job.fd && job.brs) ? can_sample_point[c][1] * can_bit_ns[c][1] : can_sample_point[c][0] * can_bit_ns[c][0];
+        can_finished(c, job, delimiter + sample);
         void'(can_jobs[c].pop_front());
         can_pending--;
       end
@@ -226,7 +254,12 @@ module mta_tb;
     int ticket;
     ticket = ring_issued++;
     ring_jobs.push_back('{kind, command, station, address, data});
-    wait (ring_done > ticket);
+
+    // Wait on the counter alone, so that every call shares one trigger. A compare with the
+    // local ticket gives each inlined call a trigger of its own, and all of them are
+    // evaluated at every time step.
+    while (ring_done <= ticket)
+      @(ring_done);
     status = ring_status;
     read_data = ring_data;
     at = ring_at;
@@ -504,11 +537,11 @@ module mta_tb;
   endtask
 
   // CAN frames through the sixteen bus drivers, each channel served by its own process
-  function automatic void can_finished(input int channel, input can_job_t job, input realtime delimiter);
-    real sample;
+  function automatic void can_finished(input int channel, input can_job_t job, input realtime sampled);
     longint at;
-    sample = (job.fd && job.brs) ? 150.0 : 750.0;
-    at = longint'((delimiter + sample) / u_clock.core_period);
+    at = longint'(sampled / u_clock.core_period);
+    if (job.ignored)
+      return;
     if (job.error_kind == 0) begin
       u_model.push_event(at - 4, at + 14, 1'b1, 5'(channel), job.ide, job.id, offset);
       can_headers.push_back(at);
@@ -521,7 +554,7 @@ module mta_tb;
   task automatic can_frame(input int channel, input bit ide, input bit [28:0] id, input bit fd, input bit brs,
                            input bit rtr, input bit [3:0] dlc, input int error_kind);
     can_pending++;
-    can_jobs[channel].push_back('{ide, id, fd, brs, rtr, dlc, error_kind, 0.0});
+    can_jobs[channel].push_back('{ide, id, fd, brs, rtr, dlc, error_kind, 0.0, 1'b0});
   endtask
 
   // a train of classical base frames on one channel
@@ -529,7 +562,7 @@ module mta_tb;
     for (int i = 0; i < frames; i++) begin
       can_pending++;
       can_jobs[channel].push_back('{1'b0, 29'(11'h120 + channel), 1'b0, 1'b0, 1'b0, 4'((channel + i) % 3), error_kind,
-                                    (i == 0) ? delay_ns : 0.0});
+                                    (i == 0) ? delay_ns : 0.0, 1'b0});
     end
   endtask
 
@@ -1109,10 +1142,11 @@ module mta_tb;
     u_model.deadline_checks = 0;
     bring_up();
     write(CONTROL, 32'h2);
-    for (int k = 0; k < 8; k++) begin
+    for (int k = 0; k < 10; k++) begin
       map_place(map_key(5'(16 + k % 2), 1'b0, route_id(k)), k);
       entry_setup(k, 1, 0, 1);
     end
+    write(ENTRY_CONTROL + 8, 32'h3 | (9 << 2));
     sync();
 
     // random ready first, with no loss
@@ -1130,6 +1164,13 @@ module mta_tb;
     u_event.force_low = 1;
     for (int n = 0; n < 1400; n++)
       u_pdu.send(beat(1'(n % 2), 1'b0, route_id(n % 8)), 0);
+
+    // Each destination event makes a late and a route maximum record in one cycle, which
+    // the full queue must both drop.
+    for (int n = 0; n < 24; n++) begin
+      u_pdu.send(beat(1'b0, 1'b0, route_id(8)), 10);
+      u_pdu.send(beat(1'b1, 1'b0, route_id(9)), 5 + n);
+    end
     u_pdu.wait_idle();
     cycles(50);
     read(LOST_RECORDS, data);
@@ -1148,6 +1189,8 @@ module mta_tb;
       error($sformatf("LOST_RECORDS %0d, model counted %0d", data, u_model.lost_by_model + u_model.expected.size()));
     write(LOST_RECORDS, 0);
     read(LOST_RECORDS, data);
+    read(ROUTE_LOW + 8, data);
+    read(ROUTE_HIGH + 8, data);
   endtask
 
   // set up a few PDU entries after a core reset, with a new time base
@@ -1287,6 +1330,68 @@ module mta_tb;
     $display("%0d %0d ABORTED answers", cycle(), aborted_answers);
     if (aborted_answers == 0)
       error("no request was answered ABORTED");
+
+    // In test mode each reset pin drives both resets of its domain directly, so the
+    // port stage follows the pin at the next edge and the logic runs while the pin is high.
+    u_pdu.wait_idle();
+    cycles(50);
+    test_mode = 1'b1;
+    wait_ready();
+    read(PERIOD + 9, data);
+    fork
+      begin
+        bit [7:0] stream[$];
+        repeat (16)
+          stream.push_back(8'h11);
+        u_ring.raw(stream, 1'b0);
+      end
+      begin
+        repeat (4) @(posedge clk_ring);
+        #(9.0);
+        u_clock.rst_ring_n = 1'b0;
+        @(posedge clk_ring);
+        #(0.1);
+        if (ring_out_valid !== 1'b0)
+          error("ring_out_valid high at the first clk_ring edge after rst_ring_n fell in test mode");
+        repeat (2) @(posedge clk_ring);
+        #(9.0);
+        u_clock.rst_ring_n = 1'b1;
+        @(posedge clk_ring);
+        #(0.1);
+        if (ring_out_valid !== 1'b1)
+          error("ring_out_valid low at the first clk_ring edge after rst_ring_n rose in test mode");
+      end
+    join
+    u_ring.pause(4);
+    wait_ready();
+    read(PERIOD + 9, data);
+
+    // core reset pin in test mode
+    if (pdu_ready !== 1'b1)
+      error("pdu_ready low before the test-mode core reset");
+    @(posedge clk_core);
+    #(2.0);
+    u_model.push_reset(cycle() + 1);
+    u_clock.rst_core_n = 1'b0;
+    @(posedge clk_core);
+    #(0.1);
+    if (pdu_ready !== 1'b0)
+      error("pdu_ready high at the first clk_core edge after rst_core_n fell in test mode");
+    cycles(24);
+    #(1.0);
+    u_clock.rst_core_n = 1'b1;
+    for (int w = 0; w < 4; w++)
+      for (int s = 0; s < 256; s++)
+        host_map[w][s] = '0;
+    host_map_key = 0;
+    host_map_key_known = 1;
+    wait_ready();
+    test_mode = 1'b0;
+    cycles(10);
+    resetup(2, 40);
+    traffic(40, 3);
+    u_pdu.wait_idle();
+    read(COUNTS + 1, data);
   endtask
 
   // pdu_ready must fall at the first or second edge after the synchronizer
@@ -1411,10 +1516,260 @@ module mta_tb;
     read(CAN_STATUS + 5, data);
   endtask
 
+  // CAN channel timing registers, with the bus drivers following them
+  function automatic bit [31:0] can_timing_word(input int timing[4]);
+    return {8'd0, 6'(timing[3] - 1), 6'(timing[2] - 1), 7'(timing[1] - 1), 5'(timing[0] - 1)};
+  endfunction
+
+  // timing is prescaler, tseg1, tseg2 and sjw, for the nominal and then the data phase
+  task automatic can_timing(input int channel, input bit enable, input int nominal[4], input int data[4]);
+    bit [31:0] word;
+    word = can_timing_word(nominal);
+    word[31] = enable;
+    write(CAN_NOMINAL + 14'(channel), word);
+    write(CAN_DATA + 14'(channel), can_timing_word(data));
+    can_bit_ns[channel][0] = 3.0 * u_clock.core_period * nominal[0] * (1 + nominal[1] + nominal[2]);
+    can_bit_ns[channel][1] = 3.0 * u_clock.core_period * data[0] * (1 + data[1] + data[2]);
+    can_sample_point[channel][0] = real'(1 + nominal[1]) / real'(1 + nominal[1] + nominal[2]);
+    can_sample_point[channel][1] = real'(1 + data[1]) / real'(1 + data[1] + data[2]);
+  endtask
+
+  function automatic can_job_t can_job(input int channel, input bit ide, input bit fd, input bit brs, input bit rtr,
+                                       input int dlc, input int error_kind);
+    bit [28:0] id;
+    id = ide ? 29'h1234567 + 29'(channel) : 29'(11'h120 + channel);
+    return '{ide, id, fd, brs, rtr, 4'(dlc), error_kind, 0.0, 1'b0};
+  endfunction
+
+  // Formats and error kinds, with lengths that vary by channel. FD lengths up to DLC 10
+  // take CRC-17 and longer ones CRC-21.
+  localparam int CAN_FORMATS = 24;
+
+  function automatic can_job_t can_format(input int format, input int c);
+    case (format)
+      0: return can_job(c, 1'b0, 1'b0, 1'b0, 1'b0, c % 9, ERROR_NONE);
+      1: return can_job(c, 1'b1, 1'b0, 1'b0, 1'b0, 8 - c % 9, ERROR_NONE);
+      2: return can_job(c, 1'b0, 1'b0, 1'b0, 1'b1, c, ERROR_NONE);
+      3: return can_job(c, 1'b1, 1'b0, 1'b0, 1'b1, 15 - c, ERROR_NONE);
+      4: return can_job(c, 1'b0, 1'b0, 1'b0, 1'b0, 9 + c % 7, ERROR_NONE);
+      5: return can_job(c, 1'b0, 1'b1, 1'b0, 1'b0, c % 11, ERROR_NONE);
+      6: return can_job(c, 1'b0, 1'b1, 1'b1, 1'b0, 10 - c % 5, ERROR_NONE);
+      7: return can_job(c, 1'b1, 1'b1, 1'b1, 1'b0, 11 + c % 5, ERROR_NONE);
+      8: return can_job(c, 1'b1, 1'b1, 1'b0, 1'b0, 11 + c % 2, ERROR_NONE);
+      9: return can_job(c, 1'b0, 1'b1, 1'b1, 1'b0, 11 + (c + 3) % 5, ERROR_NONE);
+      10: return can_job(c, 1'b1, 1'b1, 1'b0, 1'b0, c % 9, ERROR_NONE);
+      11: return can_job(c, 1'b1, 1'b1, 1'b1, 1'b1, 1 + c % 4, ERROR_NONE);
+      12: return can_job(c, 1'b0, 1'b1, 1'b1, 1'b0, (c + 2) % 8, ERROR_NONE);
+      13: return can_job(c, 1'b0, 1'b0, 1'b0, 1'b0, c % 9, ERROR_STUFF);
+      14: return can_job(c, 1'b1, 1'b0, 1'b0, 1'b0, c % 9, ERROR_CRC);
+      15: return can_job(c, 1'b0, 1'b0, 1'b0, 1'b0, 2, ERROR_DELIMITER);
+      16: return can_job(c, 1'b0, 1'b1, 1'b1, 1'b0, c % 11, ERROR_CRC);
+      17: return can_job(c, 1'b1, 1'b1, 1'b0, 1'b0, 11, ERROR_CRC);
+      18: return can_job(c, 1'b0, 1'b1, 1'b1, 1'b0, 11 + c % 3, ERROR_FIXED_STUFF);
+      19: return can_job(c, 1'b1, 1'b1, 1'b1, 1'b0, c % 11, ERROR_STUFF_COUNT);
+      20: return can_job(c, 1'b1, 1'b1, 1'b1, 1'b0, 5, ERROR_STUFF);
+      21: return can_job(c, 1'b0, 1'b1, 1'b1, 1'b0, 3, ERROR_DELIMITER);
+      22: return can_job(c, 1'b1, 1'b0, 1'b0, 1'b1, c, ERROR_LEADING_STUFF);
+      default: return can_job(c, 1'b0, 1'b1, 1'b0, 1'b0, 12, ERROR_STUFF_COUNT);
+    endcase
+  endfunction
+
+  task automatic can_status_check();
+    bit [31:0] data;
+    for (int c = 0; c < 16; c++)
+      read(CAN_STATUS + 14'(c), data);
+  endtask
+
+  // run 11: every format and error kind on every channel at fast bit rates, then counters to saturation
+  task automatic run_can_channels();
+    bit [31:0] data;
+    int nominal[4][4];
+    int data_phase[4][4];
+    int fastest[4];
+    u_model.strict_order = 0;
+    bring_up();
+    for (int c = 0; c < 16; c++) begin
+      map_place(map_key(5'(c), 1'b0, 29'(11'h120 + c)), 300 + c);
+      entry_setup(300 + c, 1, 0, 1);
+      map_place(map_key(5'(c), 1'b1, 29'h1234567 + 29'(c)), 320 + c);
+      entry_setup(320 + c, 1, 0, 1);
+    end
+
+    // Use bits of 4 to 8 time quanta and prescalers 1 and 2. Bits of an odd number of
+    // clk_core cycles are among them, so that state which toggles per cycle shows.
+    nominal = '{'{1, 2, 1, 1}, '{1, 3, 1, 1}, '{2, 2, 1, 1}, '{1, 4, 2, 2}};
+    data_phase = '{'{1, 2, 2, 1}, '{1, 2, 1, 1}, '{1, 4, 2, 2}, '{1, 3, 1, 1}};
+    fastest = '{1, 2, 1, 1};
+
+    // disabled channels ignore a frame
+    for (int c = 0; c < 16; c++)
+      can_timing(c, 1'b0, nominal[c % 4], data_phase[c % 4]);
+    for (int c = 0; c < 16; c++) begin
+      read(CAN_NOMINAL + 14'(c), data);
+      read(CAN_DATA + 14'(c), data);
+    end
+    for (int c = 0; c < 16; c++) begin
+      can_job_t job;
+      job = can_format(c % 13, c);
+      job.ignored = 1'b1;
+      can_pending++;
+      can_jobs[c].push_back(job);
+    end
+    wait (can_pending == 0);
+    for (int c = 0; c < 16; c++)
+      can_timing(c, 1'b1, nominal[c % 4], data_phase[c % 4]);
+    sync();
+    can_status_check();
+    $display("%0d channels set to their fast timings", cycle());
+
+    // every format on every channel, each channel starting at another format
+    for (int c = 0; c < 16; c++)
+      for (int k = 0; k < CAN_FORMATS; k++) begin
+        can_pending++;
+        can_jobs[c].push_back(can_format((c + k) % CAN_FORMATS, c));
+      end
+    wait (can_pending == 0);
+    cycles(200);
+    can_status_check();
+    read(MAP_MISSES, data);
+    write(MAP_MISSES, 0);
+    read(MAP_MISSES, data);
+    $display("%0d every format sent on every channel", cycle());
+
+    // A CAN header reaches e0 after PDU beats of the same entry that were stamped after its
+    // frame end. Its interval wraps, so it is late with the jitter at the positive limit.
+    u_model.external_entry[340] = 1;
+    map_place(map_key(5'd0, 1'b0, 29'h7E1), 340);
+    map_place(map_key(5'd16, 1'b0, 29'h7E1), 340);
+    entry_setup(340, 32'h7FFF_FFFF, 0, 1);
+    sync();
+    u_model.external.delete();
+    can_frame(0, 1'b0, 29'h7E1, 1'b0, 1'b0, 1'b0, 4'd1, ERROR_NONE);
+    for (int i = 0; i < 1200; i++)
+      u_pdu.send(beat(1'b0, 1'b0, 29'h7E1), 0);
+    wait (can_pending == 0);
+    u_pdu.wait_idle();
+    cycles(100);
+    read(COUNTS + 14'd340, data);
+    if (data[15:0] != 16'd1)
+      error($sformatf("late count %0d after one CAN header behind later beats", data[15:0]));
+    read(JITTER + 14'd340, data);
+    if (data != 32'h7FFF_8000)
+      error($sformatf("jitter %08h after a wrapped interval among beats far below the period", data));
+    @(negedge clk_core);
+    if (u_model.external.size() != 1 || u_model.external[0].word[63:52] != {3'd1, 9'd340} ||
+        u_model.external[0].word[51:36] != 16'h7FFF)
+      error($sformatf("%0d records for the wrapped interval, the first %016h", u_model.external.size(),
+                      (u_model.external.size() > 0) ? u_model.external[0].word : 64'd0));
+
+    // transmitters with clocks 0.5% fast and slow
+    for (int c = 0; c < 16; c++) begin
+      can_clock_error[c] = (c % 2 == 0) ? -0.005 : 0.005;
+      can_frame(c, 1'b1, 29'h1234567 + 29'(c), 1'b0, 1'b0, 1'b0, 4'd8, ERROR_NONE);
+      can_frame(c, 1'b0, 29'(11'h120 + c), 1'b1, 1'b1, 1'b0, 4'd9, ERROR_NONE);
+    end
+    wait (can_pending == 0);
+    for (int c = 0; c < 16; c++)
+      can_clock_error[c] = 0.0;
+
+    // Dominant edges 2 time quanta late, against an sjw of 1, so that the channels move
+    // the sample point by sjw only. The sample point at half the bit keeps the shortened
+    // dominant bit readable, and FD frames keep the nominal rate.
+    for (int c = 0; c < 16; c++)
+      can_timing(c, 1'b1, '{1, 3, 4, 1}, fastest);
+    sync();
+    can_dominant_delay_ns = 2.0 * 3.0 * u_clock.core_period;
+    for (int c = 0; c < 16; c++) begin
+      can_frame(c, 1'b0, 29'(11'h120 + c), 1'b0, 1'b0, 1'b0, 4'(c % 9), ERROR_NONE);
+      can_frame(c, 1'b1, 29'h1234567 + 29'(c), 1'b1, 1'b0, 1'b0, 4'd6, ERROR_NONE);
+    end
+    wait (can_pending == 0);
+    can_dominant_delay_ns = 0.0;
+    can_status_check();
+
+    // all channels at 4 time quanta a bit
+    for (int c = 0; c < 16; c++) begin
+      can_timing(c, 1'b1, fastest, fastest);
+      write(CAN_STATUS + 14'(c), 0);
+    end
+
+    // Channel 0 starts 40 ns after channel 15, and the header of channel 15 waits behind
+    // fourteen others in the merge. The route from channel 0 to channel 15 then meets a
+    // destination stamped before its source, so the latency wraps and saturates.
+    u_model.external_route[342] = 1;
+    map_place(map_key(5'd0, 1'b0, 29'h7E2), 342);
+    map_place(map_key(5'd15, 1'b0, 29'h7E2), 343);
+    entry_setup(342, 32'h7FFF_FFFF, 0, 32'h3 | (343 << 2));
+    entry_setup(343, 32'h7FFF_FFFF, 0, 1);
+    sync();
+    u_model.external.delete();
+    for (int c = 0; c < 16; c++) begin
+      can_pending++;
+      can_jobs[c].push_back('{1'b0, 29'h7E2, 1'b0, 1'b0, 1'b1, 4'd0, ERROR_NONE, (c == 0) ? 40.0 : 0.0, 1'b0});
+    end
+    wait (can_pending == 0);
+    cycles(100);
+    @(negedge clk_core);
+    if (u_model.external.size() != 1 || u_model.external[0].word[63:52] != {3'd4, 9'd342} ||
+        u_model.external[0].word[51:36] != 16'hFFFF)
+      error($sformatf("%0d records for the wrapped latency, the first %016h", u_model.external.size(),
+                      (u_model.external.size() > 0) ? u_model.external[0].word : 64'd0));
+    read_expect(ROUTE_LOW + 14'd342, 32'hFFFF_FFFF, '1);
+    read_expect(ROUTE_HIGH + 14'd342, 32'h0001_FFFF, '1);
+
+    // one PDU entry with a long period and tolerance
+    map_place(map_key(5'd16, 1'b0, 29'h5A5A), 344);
+    entry_setup(344, 60000, 20000, 1);
+    sync();
+
+    // both error counters of every channel to saturation
+    can_quick_recovery = 1;
+    for (int c = 0; c < 16; c++)
+      for (int k = 0; k < 260; k++) begin
+        can_pending += 2;
+        can_jobs[c].push_back(can_job(c, 1'b0, 1'b0, 1'b0, 1'b0, 0, ERROR_CRC));
+        can_jobs[c].push_back(can_job(c, 1'b0, 1'b0, 1'b0, 1'b1, k % 16, ERROR_LEADING_STUFF));
+      end
+    for (int c = 0; c < 16; c++)
+      can_jobs[c].push_back(can_format(c % 13, c));
+    can_pending += 16;
+
+    // Meanwhile, beats of one entry at exactly P + T and at P + T + 1, far apart.
+    fork
+      wait (can_pending == 0);
+      begin
+        longint at[$];
+        beats_at('{29'h5A5A, 29'h5A5A, 29'h5A5A}, '{0, 80000, 80001}, at);
+      end
+    join
+    can_quick_recovery = 0;
+    cycles(200);
+    $display("%0d 260 errors of each kind sent on every channel", cycle());
+    for (int c = 0; c < 16; c++) begin
+      read(CAN_STATUS + 14'(c), data);
+      if (data[31:16] != 16'hFFFF)
+        error($sformatf("channel %0d error counters at %04h after 260 errors of each kind", c, data[31:16]));
+    end
+
+    // counters restart from zero after a clearing write
+    for (int c = 0; c < 16; c++)
+      write(CAN_STATUS + 14'(c), 0);
+    can_status_check();
+    for (int c = 0; c < 16; c++) begin
+      read(COUNTS + 14'(300 + c), data);
+      read(COUNTS + 14'(320 + c), data);
+    end
+    read(COUNTS + 14'd344, data);
+    read(JITTER + 14'd344, data);
+  endtask
+
   // watchdog
   initial begin
     real limit_us;
+    string name;
     limit_us = 1200.0;
+    if ($value$plusargs("test=%s", name) && name == "can_channels")
+      limit_us = 5000.0;
     void'($value$plusargs("limit_us=%f", limit_us));
     #(limit_us * 1000.0);
     error($sformatf("watchdog: run %s did not end within %0.0f us", test, limit_us));
@@ -1441,6 +1796,7 @@ module mta_tb;
       "resets": run_resets();
       "link_resets": run_link_resets();
       "can_formats": run_can_formats();
+      "can_channels": run_can_channels();
       default: error($sformatf("unknown test %s", test));
     endcase
     finish();
