@@ -1,5 +1,6 @@
 # Kit, macros and corners
 source $::env(BLOCK_DIR)/settings.tcl
+if {[info exists ::env(CORNERS)]} { set flow_corners $::env(CORNERS) }
 set build $::env(BUILD_DIR)
 set_thread_count $threads
 
@@ -75,4 +76,18 @@ proc find_macros {{pattern *}} {
     if {[string match $pattern [$inst getName]]} { lappend found $inst }
   }
   return $found
+}
+
+# Report worst slack by corner and total negative slack
+proc report_slack {} {
+  foreach {delay corner label} {max slow setup min slow hold min fast hold} {
+    set path [lindex [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack -group_path_count 1] 0]
+    if {$path eq ""} {
+      puts "$corner corner worst $label slack: none"
+      continue
+    }
+    puts [format "%s corner worst %s slack %.3f ns at %s" $corner $label [get_property $path slack] \
+      [get_full_name [get_property $path endpoint]]]
+  }
+  report_tns
 }

@@ -82,3 +82,34 @@ set synchronizer_first_stages {*first_stage*}
 
 # Placement
 set place_density 0.60
+
+# Clock trees
+# Leaf and clock gate clusters stay within Liberty's fanout limit of 8.
+# No buffer distance is set, because at 100 um the register tree grew to 20 levels and 4.3 ns of latency.
+# The tree builder's long-wire repair buffers the root instead.
+set clock_fanout_limit 8
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set sram_clock_pin_names {A_CLK B_CLK}
+
+# Timing repair after the tree
+set setup_margin 0.0
+set hold_margin 0.05
+set hold_buffer_percent 10
+
+# Routing
+# Metal2 and Metal3 keep more of their tracks free in global routing, so that detailed routing has room at the pins.
+# At 0.65 and 0.5 on Metal2 and Metal3, the gaps between the timing stacks overflowed in global routing.
+set route_layer_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.1}
+set antenna_diode sg13g2_antennanp
+set antenna_iterations 5
+set antenna_ratio_margin 10
+set route_end_iteration 64
+
+# Fill
+# The kit's decap cells break M1.b, so only plain fill is placed.
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Final views
+set extraction_rules $platform_dir/IHP_rcx_patterns.rules
+set view_corners {slow typ fast}
