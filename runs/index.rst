@@ -37,3 +37,21 @@ the 1.788 mm2 of macros.
      - not routed
      - not routed
      - 1.029
+   * - `03 <03-fresh-clone.rst>`_
+     - 39d55af, depth 16
+     - Global placement (CI, fresh clone)
+     - -0.082
+     - -0.30
+     - -0.193
+     - not routed
+     - not routed
+     - 1.035
+   * - `04 <04-first-route.rst>`_
+     - 39d55af, depth 16
+     - Detailed route, stopped in antenna repair
+     - -1.201 (global route)
+     - -275.9
+     - -0.726
+     - 0
+     - 0 router violations
+     - 1.259 after the clock trees
