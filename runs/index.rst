@@ -55,3 +55,12 @@ the 1.788 mm2 of macros.
      - 0
      - 0 router violations
      - 1.259 after the clock trees
+   * - `05 <05-routed.rst>`_
+     - 39d55af, depth 16
+     - Routed, GDS written
+     - -2.662 (extracted)
+     - -127.8
+     - -0.473
+     - 0
+     - 0 router violations, 0 antenna nets
+     - 1.259 after the clock trees

@@ -19,21 +19,23 @@ the southeast.
 
 ## Status
 
-Stepping A is placed, with clock trees and a first routing pass. The RTL is
+Stepping A is routed once, with a GDS (run 05), but its timing is far from
+closed. The RTL is
 complete at full size and every bench run passes. Routed timing, the GDS and
 the whole sign-off run are not done, so nothing is signed off, and RTL freeze
 has not been declared. The figures below come from commit c57e477: run 03
-(`make ci` in a fresh clone), run 04 (clock trees and routing) and the
+(`make ci` in a fresh clone), runs 04 and 05 (clock trees and routing) and the
 sign-off command's function checks.
 
 | Target (specification) | Required | Measured | Source |
 |---|---|---|---|
-| `clk_core` setup at the slow corner | 8.333 ns, slack >= 0 | -0.082 ns after global placement (stage goal -0.42 ns); -0.148 ns after the clock trees; -1.20 ns on global routes | runs 03, 04 |
-| Hold, 40 ps uncertainty | slack >= 0 | -0.014 ns (fast) after the clock trees; -0.726 ns on global routes | run 04 |
+| `clk_core` setup at the slow corner | 8.333 ns, slack >= 0 | -0.082 ns after global placement (stage goal -0.42 ns); -0.148 ns after the clock trees; -2.662 ns routed and extracted by OpenROAD | runs 03, 04, 05 |
+| Hold, 40 ps uncertainty | slack >= 0 | -0.014 ns (fast) after the clock trees; -0.473 ns fast, -0.579 ns slow routed | runs 04, 05 |
 | Throughput | >= 875 events per 1000 cycles | 875 | bench run `workload` |
 | PDU input and event output budgets | 2.9 ns in, 3.3 ns out | constrained, early sign-off passes; slack not yet judged on a routed layout | `signoff --early` |
-| Max transition | 1.2 ns | up to 3.4 ns on global routes before repair; not measured after routing | run 04 |
-| Hold buffers | < 10% of cell area | 2.09% after the clock trees | run 04 |
+| Max transition | 1.2 ns | 3.21 ns worst after routing | run 05 |
+| Hold buffers | < 10% of cell area | 5.47% routed (4,383 cells) | run 05 |
+| No TopMetal2 shape | none | none, widest TopMetal1 shape 2.2 um | run 05 |
 | Starting utilization on the L | 53% | 52.99% | run 03 |
 | Static IR drop | <= 3% per rail | not measured | |
 | Size | about 32,000 cells, 14 SRAMs | 49,311 cells after buffer removal (41,759 synthesized without buffers), 14 SRAMs | runs 02, 03 |
@@ -75,8 +77,8 @@ inputs changes.
 - Routed timing: setup and hold fall apart on the global routes because the
   correlator's table logic is placed far from its route banks (run 04). The
   next run holds it near the banks before routing is tuned.
-- Antenna repair after detailed routing, the GDS, the hand-off views and the
-  whole sign-off run of stepping A.
+- The hand-off views and the whole sign-off run of stepping A on the routed
+  database of run 05.
 - The kit's single-port SRAM Liberty gives a ``max_capacitance`` of 0.064 fF on
   ``A_DOUT``, which no cell meets; the flow uses corrected run-time copies, and
   sign-off will need ``[[timing.macro_pin]]`` entries for those pins.
