@@ -59,6 +59,7 @@ module core_station
   typedef enum logic [2:0] {
     STATE_IDLE,
     STATE_DECODE,
+    STATE_GATHER,
     STATE_EXECUTE,
     STATE_TOKEN,
     STATE_LAND,
@@ -181,6 +182,10 @@ module core_station
         end
 
         STATE_DECODE: begin
+          state <= STATE_GATHER;
+        end
+
+        STATE_GATHER: begin
           state <= STATE_EXECUTE;
         end
 
@@ -267,20 +272,32 @@ module core_station
 
   assign can_access = |bank_select;
 
-  always_comb begin
-    can_read_data = 32'd0;
-    for (int channel = 0; channel < 16; channel++) begin
-      if (channel_select[channel] & bank_select[0]) begin
-        can_read_data = can_read_data | (can_nominal_value[channel] & CAN_NOMINAL_FIELDS);
-      end
-      if (channel_select[channel] & bank_select[1]) begin
-        can_read_data = can_read_data | (can_data_value[channel] & CAN_DATA_FIELDS);
-      end
-      if (channel_select[channel] & bank_select[2]) begin
-        can_read_data = can_read_data | can_status_value[channel];
+  // Gather the CAN register in two steps: each group of four channels is
+  // selected into a register of its own in the gather cycle, and the four
+  // groups are joined in the execute cycle. The receivers sit far apart,
+  // and the group registers split the long read wires in two.
+  logic [3:0][31:0] can_group_data;
+
+  always_ff @(posedge clk) begin
+    if (state == STATE_GATHER) begin
+      for (int group = 0; group < 4; group++) begin
+        can_group_data[group] <= 32'd0;
+        for (int member = 0; member < 4; member++) begin
+          if (channel_select[4 * group + member] & bank_select[0]) begin
+            can_group_data[group] <= can_nominal_value[4 * group + member] & CAN_NOMINAL_FIELDS;
+          end
+          if (channel_select[4 * group + member] & bank_select[1]) begin
+            can_group_data[group] <= can_data_value[4 * group + member] & CAN_DATA_FIELDS;
+          end
+          if (channel_select[4 * group + member] & bank_select[2]) begin
+            can_group_data[group] <= can_status_value[4 * group + member];
+          end
+        end
       end
     end
   end
+
+  assign can_read_data = can_group_data[0] | can_group_data[1] | can_group_data[2] | can_group_data[3];
 
   // capture the read data
   logic [31:0] map_read_fields;
