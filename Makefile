@@ -21,7 +21,7 @@ CONSTRAINTS := $(BLOCK_CONSTRAINTS)
 # Run an OpenROAD script with its log, showing the end of the log on failure
 openroad = $(OPENROAD) $(1) > $(2) 2>&1 || (tail -20 $(2); exit 1)
 
-.PHONY: synth floorplan scan grid place cts route final views ci-flow picture check-floorplan check-floorplan-selftest ci-checks-selftest clean-flow FORCE
+.PHONY: synth floorplan scan grid place cts route eco final views ci-flow picture check-floorplan check-floorplan-selftest ci-checks-selftest clean-flow FORCE
 FORCE:
 
 # Synthesis
@@ -50,7 +50,7 @@ $(BUILD_DIR)/grid.inputs: FORCE
 	@$(STAMP) $@ $(BUILD_DIR)/scan.odb flow/grid.tcl $(SETTINGS)
 
 $(BUILD_DIR)/placed.inputs: FORCE
-	@$(STAMP) $@ $(BUILD_DIR)/grid.odb flow/place.tcl flow/stitch.tcl $(SETTINGS) $(CONSTRAINTS)
+	@$(STAMP) $@ $(BUILD_DIR)/grid.odb flow/place.tcl flow/stitch.tcl flow/regions.tcl $(SETTINGS) $(CONSTRAINTS)
 
 $(BUILD_DIR)/floorplan.inputs: $(BUILD_DIR)/synth.v
 $(BUILD_DIR)/scan.inputs: $(BUILD_DIR)/floorplan.odb
@@ -74,7 +74,7 @@ $(BUILD_DIR)/placed.odb: $(BUILD_DIR)/placed.inputs
 # Clock trees with timing repair, routing, and the final database, netlist, DEF and GDS
 cts: $(BUILD_DIR)/cts.odb
 route: $(BUILD_DIR)/routed.odb
-final: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.png
+final: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.png $(BUILD_DIR)/final_units.png
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 
@@ -104,10 +104,22 @@ $(BUILD_DIR)/routed.odb: $(BUILD_DIR)/routed.inputs
 	$(call openroad,flow/detail_route.tcl,$(BUILD_DIR)/detail_route.log)
 	@grep -E "route violations|antenna rounds|antenna nets left" $(BUILD_DIR)/detail_route.log
 
-$(BUILD_DIR)/final.inputs: FORCE
-	@$(STAMP) $@ $(BUILD_DIR)/routed.odb flow/final.tcl $(SETTINGS) $(CONSTRAINTS)
+# Timing repair on the routed database, with only the changed nets routed again
+eco: $(BUILD_DIR)/eco.odb
 
-$(BUILD_DIR)/final.inputs: $(BUILD_DIR)/routed.odb
+$(BUILD_DIR)/eco.inputs: FORCE
+	@$(STAMP) $@ $(BUILD_DIR)/routed.odb flow/eco.tcl $(SETTINGS) $(CONSTRAINTS)
+
+$(BUILD_DIR)/eco.inputs: $(BUILD_DIR)/routed.odb
+
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.inputs
+	$(call openroad,flow/eco.tcl,$(BUILD_DIR)/eco.log)
+	@grep -E "repair:|corner worst|^tns|nets to route|route violations|antenna nets left" $(BUILD_DIR)/eco.log
+
+$(BUILD_DIR)/final.inputs: FORCE
+	@$(STAMP) $@ $(BUILD_DIR)/eco.odb flow/final.tcl $(SETTINGS) $(CONSTRAINTS)
+
+$(BUILD_DIR)/final.inputs: $(BUILD_DIR)/eco.odb
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.inputs
 	$(call openroad,flow/final.tcl,$(BUILD_DIR)/final.log)
@@ -158,8 +170,13 @@ ci-flow: place picture
 	@grep -E "^CHECK|^FIGURE|passed," $(BUILD_DIR)/ci.log
 	$(check_floorplan)
 
-# Picture of the placed layout
-picture: $(BUILD_DIR)/placed.png
+# Picture of the placed layout, and the map of cells by unit
+picture: $(BUILD_DIR)/placed.png $(BUILD_DIR)/placed_units.png
+
+$(BUILD_DIR)/%_units.png: $(BUILD_DIR)/%.odb flow/unit_map.tcl flow/unit_map.py
+	STAGE=$* $(OPENROAD) flow/unit_map.tcl > $(BUILD_DIR)/$*_units.log 2>&1 || (tail -20 $(BUILD_DIR)/$*_units.log; exit 1)
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/unit_map.py -rd boxes=$(BUILD_DIR)/$*_units.txt -rd png=$@ \
+		>> $(BUILD_DIR)/$*_units.log 2>&1 || (tail -20 $(BUILD_DIR)/$*_units.log; exit 1)
 
 $(BUILD_DIR)/placed.png: $(BUILD_DIR)/placed.odb flow/picture.py
 	$(call openroad,flow/write_def.tcl,$(BUILD_DIR)/def.log)
@@ -183,7 +200,7 @@ ci-checks-selftest: place
 # global placement with its checks, early sign-off on the placed database, and
 # the floorplan and CI checks seen to fail on bad inputs
 ci:
-	signoff run signoff/mta.toml --only lock,design,bench,mutants -j 8
+	signoff run signoff/mta.toml --only lock,design,bench,coverage,mutants -j 8
 	$(MAKE) ci-flow
 	signoff run signoff/mta.toml --early $(BUILD_DIR)/placed.odb -j 8
 	$(MAKE) check-floorplan-selftest ci-checks-selftest

@@ -47,19 +47,20 @@ set macro_halo 5.0
 
 # Macro columns anchored to the west edge
 # Each entry: instance name pattern, x, y, orientation.
+# The columns start 570 um in, leaving the west strip to the CAN receivers.
 set west_macros {
-  *u_arrival_high*       470      20 MX
-  *u_arrival_low*        470     500 R0
-  *u_tolerance*         1195      20 MX
-  *u_period*            1195     500 R0
-  *u_counts*            1920      20 MX
-  *u_jitter*            1920     500 R0
-  *u_route_bank1*        490     875 MX
-  *u_route_bank0*        490    1499 R0
-  *u_map_way1*          1314  875.22 MX
-  *u_map_way3*          1314    1151 R0
-  *u_map_way0*          1314 1290.22 MX
-  *u_map_way2*          1314    1571 R0
+  *u_arrival_high*       570      20 MX
+  *u_arrival_low*        570     500 R0
+  *u_tolerance*         1295      20 MX
+  *u_period*            1295     500 R0
+  *u_counts*            2020      20 MX
+  *u_jitter*            2020     500 R0
+  *u_route_bank1*        590     875 MX
+  *u_route_bank0*        590    1499 R0
+  *u_map_way1*          1414  875.22 MX
+  *u_map_way3*          1414    1151 R0
+  *u_map_way0*          1414 1290.22 MX
+  *u_map_way2*          1414    1571 R0
 }
 
 # Event banks anchored to the east edge
@@ -74,7 +75,7 @@ set event_link_gap 55.0
 # Pin ranges
 set can_column_width 450.0
 set ring_pin_span {40.0 430.0}
-set core_clock_gap {1155.0 1195.0}
+set core_clock_gap {1255.0 1295.0}
 
 # Scan
 set asynchronous_ports {can_rx* rst_core_n rst_ring_n}
@@ -82,6 +83,12 @@ set synchronizer_first_stages {*first_stage*}
 
 # Placement
 set place_density 0.60
+
+# CAN receiver fences for global placement, one row each up the west strip
+# The rows start above the ring pins on the south edge, where the ring station and the core station go.
+set can_region_x {15.0 565.0}
+set can_region_y {140.0 1695.0}
+set can_region_fanout 24
 
 # Clock trees
 # Leaf and clock gate clusters stay within Liberty's fanout limit of 8.

@@ -51,7 +51,7 @@ in `$PDK_ROOT`, and the `signoff` command, which is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: `signoff run signoff/mta.toml --only lock,design,bench,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, and the self-tests of the floorplan and CI checks |
+| `make ci` | The test command: `signoff run signoff/mta.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, and the self-tests of the floorplan and CI checks |
 | `make place` | Synthesis, floorplan, scan replacement, power grid, global placement and scan stitching into `build/flow` |
 | `make ci-flow` | `make place` plus the CI checks, the floorplan check and the layout picture |
 | `make cts`, `make route`, `make final` | Clock trees with timing repair, global and detailed routing, and the final database, netlist, DEF and GDS |
