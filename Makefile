@@ -215,10 +215,15 @@ HOLD_DB ?= $(BUILD_DIR)/final.odb
 GDS ?= $(BUILD_DIR)/final.gds
 export PYTHON_EXE ?= python3
 
-.PHONY: signoff scan-flush reset-x hold-share topmetal2
+.PHONY: signoff power-sources scan-flush reset-x hold-share topmetal2
 .PHONY: signoff-selftest scan-flush-selftest reset-x-selftest hold-share-selftest topmetal2-selftest
 
-signoff: final
+# Supply feed points for static IR drop, written into signoff/mta.power.toml from the final database
+power-sources: $(BUILD_DIR)/final.odb
+	$(call openroad,flow/power_sources.tcl,$(BUILD_DIR)/power_sources.log)
+	@grep "feed points" $(BUILD_DIR)/power_sources.log
+
+signoff: final views power-sources
 	@failed=""; \
 	signoff run signoff/mta.toml || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory scan-flush SCAN_DB=$(BUILD_DIR)/final.odb || failed="$$failed scan-flush"; \

@@ -28,7 +28,7 @@ height. The block draws nothing in the notch.
    * - ``ring_*``, ``scan_*``, ``test_mode``, ``clk_ring``, ``rst_ring_n``
      - South edge, x 40 to 430 um
    * - ``clk_core``, ``rst_core_n``
-     - South edge, in the gap at x 1155 to 1195 um
+     - South edge, in the gap at x 1255 to 1295 um
 
 Signal pins are on Metal2 (south and north-facing edges) and Metal3 (west and
 east-facing edges).
@@ -55,7 +55,12 @@ chip's TopMetal2 grid with vias only. TopMetal2 is the chip's, and the block
 holds no shape on it, so the kit's TopMetal2 spacing rule (TM2.bR) is set by
 the chip's straps alone. The static IR drop limit of 3% per rail is shared
 between the chip's grid and the block's: the block's own share is measured from
-feed points that stand for the chip's TopMetal2 straps.
+feed points that stand for the chip's TopMetal2 straps. Those straps are
+assumed to run east to west, one pair of VDD and VSS every 150 um (VDD at
+y = 75 + 150k um, VSS at y = 150 + 150k um), with a via stack wherever they cross
+a block strap of their own supply. ``signoff/mta.power.toml`` lists the feed
+points, written by ``flow/power_sources.tcl`` from the final database. If your
+straps are sparser, the block's share of the drop grows.
 
 Test
 ----

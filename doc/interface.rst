@@ -45,7 +45,10 @@ window:
 
 Every reset is counted from the clock edge at which the synchronized reset
 asserts. ``pdu_ready``, ``event_valid`` and ``ring_out_valid`` are low after
-the third edge of their clock that follows the fall of the reset pin. The minimum length of each reset, with both clocks running, is:
+the third edge of their clock that follows the fall of the reset pin. Before
+that edge after power-up they hold whatever the flops came up with, so the
+neighbors must ignore them until then. The minimum length of each reset, with
+both clocks running, is:
 
 .. list-table::
    :header-rows: 1

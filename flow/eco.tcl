@@ -28,12 +28,12 @@ puts "before the repair:"
 report_slack
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/eco_electrical_before.rpt
 
-# Record each net's pins and places, and each cell's master
+# Record each net's pins with their cells' places, orientations and masters
 proc net_signature {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]"
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]:[[$inst getMaster] getName]:[$inst getOrient]"
   }
   return [lsort $pins]
 }
@@ -65,12 +65,21 @@ detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
-# Take the wires off the nets whose pins changed or moved
+# Take the wires off the nets whose pins changed or moved, and off the nets to ports and SRAM pins
+# The router reads the saved wires at off-grid port and SRAM pins back with a diagonal step (DRT-1010),
+# so those nets are routed afresh.
+proc touches_macro {net} {
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} { return 1 }
+  }
+  return 0
+}
 set changed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
-  if {[dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net]} continue
+  set same [expr {[dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net]}]
+  if {$same && [llength [$net getBTerms]] == 0 && ![touches_macro $net]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   incr changed

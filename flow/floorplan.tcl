@@ -97,6 +97,31 @@ if {[llength $placed] != [llength [find_macros]]} {
 # Keep cells off the macros and their halo
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# Keep cells out of narrow gaps between macros
+# Repair buffers placed in the 40 um gaps between timing stacks overflowed global routing at the SRAM corners.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set gap_limit [expr {round($macro_gap_block * $dbu)}]
+set macros [find_macros]
+foreach first $macros {
+  foreach second $macros {
+    if {[$first getName] >= [$second getName]} continue
+    set a [$first getBBox]
+    set b [$second getBBox]
+    set y0 [expr {max([$a yMin], [$b yMin])}]
+    set y1 [expr {min([$a yMax], [$b yMax])}]
+    set x0 [expr {max([$a xMin], [$b xMin])}]
+    set x1 [expr {min([$a xMax], [$b xMax])}]
+    if {$y1 > $y0 && $x0 - $x1 > 0 && $x0 - $x1 < $gap_limit} {
+      odb::dbBlockage_create $block $x1 $y0 $x0 $y1
+      puts "blocked the gap between [$first getName] and [$second getName]"
+    } elseif {$x1 > $x0 && $y0 - $y1 > 0 && $y0 - $y1 < $gap_limit} {
+      odb::dbBlockage_create $block $x0 $y1 $x1 $y0
+      puts "blocked the gap between [$first getName] and [$second getName]"
+    }
+  }
+}
+
 # Spread pins evenly along one edge
 # Edge south and notch_south are horizontal, west and notch_west vertical.
 proc spread_pins {names edge from to} {

@@ -16,8 +16,11 @@ if {$corner eq [lindex $view_corners 0]} {
 }
 
 # Extract parasitics
+# The rules are nominal, so the slow corner takes their capacitance times 1.12 and the fast corner times 0.88, as sign-off does.
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $extraction_rules
+set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+adjust_rc -cc_factor $scale -gndc_factor $scale
 write_spef $views/mta_$corner.spef
 read_spef $views/mta_$corner.spef
 

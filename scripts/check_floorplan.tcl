@@ -24,7 +24,7 @@ proc verdict {name problems {detail ""}} {
 puts "reading settings from $settings_file"
 set layer_problems 0
 if {[lindex [split $signal_layers -] end] ne "Metal5"} { puts "  signals reach [lindex [split $signal_layers -] end], not Metal5"; incr layer_problems }
-if {[lindex [split $signal_layers -] 0] ne "Metal1"} { puts "  signals start at [lindex [split $signal_layers -] 0], not Metal1"; incr layer_problems }
+if {[lindex [split $signal_layers -] 0] ni {Metal1 Metal2 Metal3 Metal4 Metal5}} { puts "  signals start at [lindex [split $signal_layers -] 0], below Metal1 or above Metal5"; incr layer_problems }
 if {$supply_pin_layer ne "TopMetal1"} { puts "  supply pins on $supply_pin_layer, not TopMetal1"; incr layer_problems }
 if {"TopMetal2" ni $forbidden_layers} { puts "  TopMetal2 is not forbidden"; incr layer_problems }
 foreach layer [list $pin_layer_vertical $pin_layer_horizontal] {

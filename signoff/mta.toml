@@ -1,12 +1,16 @@
 # Message timing analyzer, stepping A
-include = "signoff/mta.limits.toml"
+include = ["signoff/mta.limits.toml", "signoff/mta.power.toml"]
 design = "design.json"
 patience = 4
 
+# The flow's build folder; a run record can judge a saved copy with -D flow=FOLDER.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$flow/synth.v"
+odb = "$flow/final.odb"
+gds = "$flow/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
@@ -82,3 +86,9 @@ reason = "held while the acknowledge is up; the ring station captures it only af
 what = "unread_input"
 names = ["pdu_data[30]", "pdu_data[31]", "pdu_data[32]", "pdu_data[33]", "pdu_data[34]", "pdu_data[35]", "pdu_data[36]", "pdu_data[37]", "pdu_data[38]", "pdu_data[39]", "pdu_data[40]", "pdu_data[41]", "pdu_data[42]", "pdu_data[43]", "pdu_data[44]", "pdu_data[45]", "pdu_data[46]", "pdu_data[47]", "pdu_data[49]", "pdu_data[50]", "pdu_data[51]", "pdu_data[52]", "pdu_data[53]", "pdu_data[54]", "pdu_data[55]", "pdu_data[56]", "pdu_data[57]", "pdu_data[58]", "pdu_data[59]", "pdu_data[60]", "pdu_data[61]", "pdu_data[62]", "pdu_data[63]"]
 reason = "reserved bits of the PDU header beat, and the length code, which no record or map key carries"
+
+# The lost-route record's kind field is a constant, so synthesis ties those two register bits.
+# The record is read only with lost_record_valid, which is reset.
+[[retimed]]
+registers = ["lost_record[61]", "lost_record[62]"]
+reason = "the kind field of the lost-route record register is constant, and synthesis replaced its two set bits by constants"

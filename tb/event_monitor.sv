@@ -22,6 +22,7 @@ module event_monitor (
   bit waiting = 0;
   bit [63:0] waiting_data;
   int since_reset = 100;
+  int power_up_edges = 0;
 
   initial event_ready = 1'b0;
 
@@ -30,6 +31,8 @@ module event_monitor (
       since_reset = 0;
     else if (since_reset < 100)
       since_reset++;
+    if (!rst_core_n && power_up_edges <= 3)
+      power_up_edges++;
 
     // check a record that waits for the sink
     if (waiting) begin
@@ -52,10 +55,11 @@ module event_monitor (
       $display("%0d EVENT ERROR event_valid unknown", cycle);
     end
 
+    // Hold ready low until the first core reset has cleared the port flops, three edges after the pin fell.
     if (force_low)
       event_ready <= 1'b0;
     else
-      event_ready <= ($urandom_range(99) < ready_percent);
+      event_ready <= ($urandom_range(99) < ready_percent) && power_up_edges > 3;
   end
 
 endmodule

@@ -27,7 +27,8 @@ set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
 
 # Layers
-set signal_layers Metal1-Metal5
+# Signals leave Metal1 to the cells' pins, because its resistance is four times Metal2's.
+set signal_layers Metal2-Metal5
 set pin_layer_vertical Metal2
 set pin_layer_horizontal Metal3
 set supply_pin_layer TopMetal1
@@ -44,6 +45,9 @@ set notch_width_fraction [expr {1.0 / 3.0}]
 set notch_height_fraction 0.5
 set scan_flop_area 63.504
 set macro_halo 5.0
+
+# Gaps under this width between two macros are kept free of cells for the wires that pass through them.
+set macro_gap_block 60.0
 
 # Macro columns anchored to the west edge
 # Each entry: instance name pattern, x, y, orientation.
