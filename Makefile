@@ -104,7 +104,8 @@ $(BUILD_DIR)/routed.odb: $(BUILD_DIR)/routed.inputs
 	$(call openroad,flow/detail_route.tcl,$(BUILD_DIR)/detail_route.log)
 	@grep -E "route violations|antenna rounds|antenna nets left" $(BUILD_DIR)/detail_route.log
 
-# Timing repair on the routed database, with only the changed nets routed again
+# Timing repair on the routed database, outside the chain to the final database
+# Its detailed routing stops with DRT-1010 (see runs/08), so the final database is built from the routed one.
 eco: $(BUILD_DIR)/eco.odb
 
 $(BUILD_DIR)/eco.inputs: FORCE
@@ -117,9 +118,9 @@ $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.inputs
 	@grep -E "repair:|corner worst|^tns|nets to route|route violations|antenna nets left" $(BUILD_DIR)/eco.log
 
 $(BUILD_DIR)/final.inputs: FORCE
-	@$(STAMP) $@ $(BUILD_DIR)/eco.odb flow/final.tcl $(SETTINGS) $(CONSTRAINTS)
+	@$(STAMP) $@ $(BUILD_DIR)/routed.odb flow/final.tcl $(SETTINGS) $(CONSTRAINTS)
 
-$(BUILD_DIR)/final.inputs: $(BUILD_DIR)/eco.odb
+$(BUILD_DIR)/final.inputs: $(BUILD_DIR)/routed.odb
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.inputs
 	$(call openroad,flow/final.tcl,$(BUILD_DIR)/final.log)

@@ -1,8 +1,8 @@
 # Timing repair on the routed database of mta
 # Parasitics are extracted from the routed wires at both corners, slew,
 # capacitance, setup and hold are repaired, the new and resized cells are
-# legalized around the others, and only the nets whose pins changed or moved
-# are routed again.
+# legalized around the others, and the design is routed again in detail
+# along the updated global routes.
 source $::env(FLOW_DIR)/setup.tcl
 set ::clock_tree_built 1
 load_stage routed
@@ -28,20 +28,7 @@ puts "before the repair:"
 report_slack
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/eco_electrical_before.rpt
 
-# Record each net's pins with their cells' places, orientations and masters
-proc net_signature {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]:[[$inst getMaster] getName]:[$inst getOrient]"
-  }
-  return [lsort $pins]
-}
-set signatures [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  dict set signatures [$net getName] [net_signature $net]
-}
+# Record each cell's master
 set masters [dict create]
 foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
 
@@ -65,41 +52,38 @@ detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
-# Take the wires off the nets whose pins changed or moved, and off the nets to ports and SRAM pins
-# The router reads the saved wires at off-grid port and SRAM pins back with a diagonal step (DRT-1010),
-# so those nets are routed afresh.
-proc touches_macro {net} {
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} { return 1 }
-  }
-  return 0
-}
-set changed 0
+# Fill the rows before routing, so the router sees the fill
+filler_placement $filler_cells
+check_placement -verbose
+global_connect
+
+# Take the wires off every signal net and route them again along the updated guides
+# Routing only the changed nets failed: the router read saved wires at off-grid pins back with a diagonal
+# step (DRT-1010), and with the other wires loaded it redid track assignment for every net.
+global_route -end_incremental -congestion_report_file $build/congestion_eco.rpt
+set rerouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
-  set name [$net getName]
-  set same [expr {[dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net]}]
-  if {$same && [llength [$net getBTerms]] == 0 && ![touches_macro $net]} continue
   set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  incr changed
+  if {$wire eq "NULL"} continue
+  odb::dbWire_destroy $wire
+  incr rerouted
 }
-puts "nets to route again: $changed"
-global_route -end_incremental -congestion_report_file $build/congestion_eco.rpt
+puts "nets to route again: $rerouted"
 
-# Route the changed nets, repair antennas, and fill
+# Route, repair antennas, and fill
 set route_arguments [list -output_drc $build/eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1]
 detailed_route {*}$route_arguments
 set round 0
 while {[check_antennas -report_file $build/antennas_eco.rpt] && $round < $antenna_iterations} {
+  remove_fillers
   repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
+  filler_placement $filler_cells
   check_placement -verbose
+  global_connect
   detailed_route {*}$route_arguments
   incr round
 }
-filler_placement $filler_cells
-check_placement -verbose
-global_connect
 puts "antenna rounds after the repair: $round"
 puts "detailed route violations: [detailed_route_num_drvs]"
 puts "antenna nets left: [check_antennas -report_file $build/antennas_eco.rpt]"
