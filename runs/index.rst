@@ -64,3 +64,30 @@ the 1.788 mm2 of macros.
      - 0
      - 0 router violations, 0 antenna nets
      - 1.259 after the clock trees
+   * - `06 <06-signoff-run05.rst>`_
+     - 39d55af, depth 16
+     - Whole sign-off on the database of run 05
+     - -3.279 (sign-off)
+     - -303.4
+     - -0.407
+     - 0
+     - 0 (DRC deck), LVS clean
+     - 1.315 routed
+   * - `07 <07-seeded-placement.rst>`_
+     - f1f4d85, depth 16
+     - Global route, stopped on one overflowing gap after repair
+     - -3.813 (global route, before repair)
+     - -614.0
+     - -0.436
+     - 0 before repair, 1 after
+     - not routed
+     - 1.258 after the clock trees
+   * - `08 <08-routed-signoff.rst>`_
+     - f1f4d85, depth 16 (frozen)
+     - Routed, GDS, whole sign-off
+     - -0.851 (sign-off)
+     - -41.3
+     - -0.181
+     - 0
+     - 0 (DRC deck), LVS clean
+     - 1.260 after the clock trees
