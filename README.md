@@ -111,11 +111,11 @@ inputs changes.
   (run 07).
 - Mutants: 25 of 30 over all modules against a bar of 26. The five survivors
   and why no short run reaches them are listed in `signoff/pending`. Of the 20
-  control mutants 17 are caught (bar 14). The new survivor since the RTL change
-  keeps a CAN receiver's FD flag from being cleared at the start of a frame
-  (`can_frame_decoder`, the FDF bit sets it again in every frame that gets
-  that far); no bench run sends an FD frame followed by a frame that ends
-  before its FDF bit, so the bench needs that case.
+  control mutants 17 are caught (bar 14). The new survivor in this draw keeps
+  a CAN receiver's FD flag from being cleared at the start of a frame
+  (`can_frame_decoder`). It is equal by the RTL's structure: every state that
+  reads the flag comes after the FDF bit, which sets it in every frame, so no
+  bench run can tell the two apart.
 - `make signoff` has not been run as one command from a clean checkout. Its
   parts were run on run 08: the flow to the GDS, `make views`, the whole
   sign-off command, and the scan flush, reset, hold-share and TopMetal2
