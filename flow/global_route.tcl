@@ -28,8 +28,12 @@ global_route -end_incremental -congestion_report_file $build/congestion_repair.r
 set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -verbose
+repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp -verbose
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+
+# Repair slew again, with a margin
+# Delay cells from the hold repair drove the SRAM address pins over their limits after routing (run 08).
+repair_design -slew_margin $route_slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/congestion_repair.rpt

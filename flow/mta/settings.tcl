@@ -100,13 +100,18 @@ set can_region_fanout 24
 # The tree builder's long-wire repair buffers the root instead.
 set clock_fanout_limit 8
 set cts_cluster_size 8
-set cts_cluster_diameter 60
+# At 60 um the correlator table's leaves reached 572 ps of clock slew at the typical corner, against 150 ps (run 08).
+set cts_cluster_diameter 40
 set sram_clock_pin_names {A_CLK B_CLK}
 
-# Timing repair after the tree
-set setup_margin 0.0
-set hold_margin 0.05
+# Timing repair after the tree and on the global routes
+# Extraction after detailed routing read setup 0.7 ns and fast hold 0.06 ns worse than the global routes (run 08),
+# so the repair on the global routes keeps that much in hand.
+set setup_margin 0.1
+set route_setup_margin 0.3
+set hold_margin 0.12
 set hold_buffer_percent 10
+set route_slew_margin 20
 
 # Routing
 # Metal2 and Metal3 keep more of their tracks free in global routing, so that detailed routing has room at the pins.
