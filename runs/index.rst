@@ -91,3 +91,12 @@ the 1.788 mm2 of macros.
      - 0
      - 0 (DRC deck), LVS clean
      - 1.260 after the clock trees
+   * - `09 <09-repair-margins.rst>`_
+     - f1f4d85, depth 16 (frozen)
+     - Routed, GDS, whole sign-off
+     - -0.667 (sign-off)
+     - -10.1
+     - -0.085
+     - 0
+     - see the record
+     - 1.280 after the clock trees

@@ -100,8 +100,9 @@ set can_region_fanout 24
 # The tree builder's long-wire repair buffers the root instead.
 set clock_fanout_limit 8
 set cts_cluster_size 8
-# At 60 um the correlator table's leaves reached 572 ps of clock slew at the typical corner, against 150 ps (run 08).
-set cts_cluster_diameter 40
+# At 40 um the clock reached the registers 1 ns later than at 60 um, and the clock pin slew at the correlator
+# table's leaves hardly moved (run 09).
+set cts_cluster_diameter 60
 set sram_clock_pin_names {A_CLK B_CLK}
 
 # Timing repair after the tree and on the global routes

@@ -33,6 +33,13 @@ reset from an unknown start, hold-buffer share and no TopMetal2 shape. The
 figures below come from the sign-off command on run 08 unless another source
 is named.
 
+Run 09 added margins to the timing repair on the global routes and smaller
+clock clusters. Its margins cut the setup miss to -0.667 ns (10.1 ns in all),
+fast hold to -0.085 ns and the transition misses by half, but its clock came 1
+ns later and the shift-mode reset paths missed, so run 08 stays the reference.
+The flow at the head of the repository keeps run 09's margins with run 08's
+60 um clusters, and has not been run yet.
+
 | Target (specification) | Required | Measured | Source |
 |---|---|---|---|
 | `clk_core` setup at the slow corner | 8.333 ns, slack >= 0 | -0.851 ns, 112 of 20,822 endpoints, TNS -41.3 ns | run 08 |
@@ -91,12 +98,14 @@ inputs changes.
 
 ## Open items
 
-- Routed timing of run 08: setup misses by 0.85 ns on the correlator's table
+- Routed timing of run 08 (run 09 in brackets): setup misses by 0.85 ns
+  (0.67 ns) on the correlator's table and the core station's CAN read
   (threshold and lost-route registers fed from the time base), hold by 0.18 ns
-  at the route banks' address pins at the fast corner, and 737 pins break the
-  1.2 ns transition limit at the slow corner. The flow repairs at the slow and
-  fast corners only, so the SRAM pins' tighter limits at the typical corner
-  are not seen by it.
+  (0.085 ns) at the route banks' pins at the fast corner, and 737 (340) pins
+  break the 1.2 ns transition limit at the slow corner. The flow repairs at
+  the slow and fast corners only, so the SRAM pins' tighter limits at the
+  typical corner are not seen by it. In run 09 the shift mode's reset paths
+  from `rst_core_n` also miss setup by 0.80 ns and recovery by 0.24 ns.
 - Clock trees: 3.2 to 3.8 ns of latency at the slow corner, with about 115
   delay buffers that balance the registers against the trees below the clock
   gates. Clock pin slew reaches 572 ps at the typical corner against 150 ps,
