@@ -65,6 +65,14 @@ The next run keeps the repair margins and returns to 60 um clusters; the
 clock pin slew at the table needs the table's registers grouped by entry, or
 a stronger leaf buffer, not smaller clusters.
 
+The sign-off verdict was ``SIGNOFF FAIL mta (not signed off): 25 passed;
+failed: slack; open: mutants, clocks, electrical``. Slack fails on the shift
+mode's reset paths, which no pending row covers; the other misses are the
+open rows of ``signoff/pending``. DRC (0 violations), LVS, gate-level
+simulation of both netlists (22 of 22), the RTL comparison, power (110.5 mW)
+and IR (0.16%, 1.9 mV) passed. The figures it wrote to ``runs/signoff.csv``
+were not kept, since run 08 stays the reference.
+
 The project's own checks on this layout:
 
 .. code-block:: text
