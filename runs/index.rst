@@ -98,5 +98,5 @@ the 1.788 mm2 of macros.
      - -10.1
      - -0.085
      - 0
-     - see the record
+     - 0 (DRC deck), LVS clean
      - 1.280 after the clock trees
