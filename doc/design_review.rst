@@ -4,8 +4,10 @@ Design review
 The plan was reviewed before design work by engineers who had no part in it
 and who were given only the requirements and the plan. They worked concrete
 cases through it and reported only faults that they could show. A second
-reading of the plan and the requirements added cases 12 to 17. Each row gives
-the failing case, its severity, the fix now in the specification and the RTL,
+reading of the plan and the requirements added cases 12 to 17. The macro
+arrangement that follows the data flow, drawn for the closing runs, was read
+against the requirements before its first run, which added cases 18 to 20.
+Each row gives the failing case, its severity, the fix now in the specification and the RTL,
 and the bench run (``+test=NAME``) or flow run that covers it.
 
 .. list-table::
@@ -136,3 +138,31 @@ and the bench run (``+test=NAME``) or flow run that covers it.
      - low
      - Bit 7 is set only in the start byte, and payload uses bits 6:0
      - ``ring``
+   * - 18
+     - The macro arrangement of the closing runs, with the map column at
+       x 1129, left the correlator's channel between the route banks
+       353,742 um2 of rows for 251,225 um2 of cells, 71% against the 60%
+       placement density, so about 16% of the table had to spill west
+     - high
+     - Map column moved 300 um west to x 829.92. The table then has the
+       360 um between the map and the banks as well as their channel, about
+       672,000 um2, 37% full at 16 entries
+     - Placement run: share of the correlator outside its region, unit map
+   * - 19
+     - The lower route bank closes the correlator's channel to the south
+       across x 1786 to 2571. With the map at x 1129, only 187 usable tracks
+       remained beside it for at least 239 wires going south (the three
+       record buses and the table insert), and detours grew a record wire
+       from 2,390 to 3,702 um
+     - high
+     - The same move opens 360 um west of the bank, about 900 usable tracks
+     - Global routing run: congestion report west and east of the lower
+       route bank
+   * - 20
+     - The flow settings placed the core station in the south-west corner
+       beside the ring station, 64.6% full, while the plan puts it in the free
+       column
+     - low
+     - Settings follow the plan: only the ring station uses that corner
+     - Placement run: unit map
+

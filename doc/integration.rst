@@ -28,7 +28,7 @@ height. The block draws nothing in the notch.
    * - ``ring_*``, ``scan_*``, ``test_mode``, ``clk_ring``, ``rst_ring_n``
      - South edge, x 40 to 430 um
    * - ``clk_core``, ``rst_core_n``
-     - South edge, in the gap at x 1255 to 1295 um
+     - South edge, in the gap at x 1266 to 1306 um
 
 Signal pins are on Metal2 (south and north-facing edges) and Metal3 (west and
 east-facing edges).

@@ -121,41 +121,79 @@ Units
 
    * - Unit
      - Role
+     - Planned cells
+     - Synthesized cells
    * - ``can_rx`` (x16)
      - Synchronizer, bit timing on ``tq_tick``, destuffing, CRC-15/17/21,
        header capture, 8-bit frame-end age, own configuration registers
+     - 16 x 950
+     - 16 x 1,292
    * - ``can_merge``
      - One header bus chained through the sixteen channel slices. The
        timestamp is the time base minus the age
+     - 400
+     - 1,420
    * - ``pdu_input``
      - PDU link register and skid buffer, stamps each header on transfer
+     - 500
+     - 343
    * - ``event_arbiter``
      - CAN headers first, then PDU, every eighth cycle a slot
+     - 400
+     - 392
    * - ``time_base``
      - 48-bit count of ``clk_core`` cycles and the time-quantum tick
+     - 200
+     - 153
    * - ``deadline_scan``
      - Slot counter and scan pointer
+     - 200
+     - 34
    * - ``id_map``
      - Four hashes, four map banks, way compare
+     - 1,500
+     - 1,740
    * - ``timing_unit``
      - Six timing banks, forwarding, interval and jitter update, late and
        missing records
+     - 3,500
+     - 3,354
    * - ``route_correlator``
      - 16-entry flop table with insertion order, match, timeout sweep, route
        memory on two single-port banks with a live-value table
+     - 6,000 (24 entries)
+     - 9,405 (16 entries)
    * - ``event_buffer``
      - Record merge queue, 1024-record FIFO on two banks, output prefetch
+     - 1,200
+     - 3,464
    * - ``config_ring``
      - Ring station in ``clk_ring`` and the request side of the crossing
+     - 1,300 with the core station
+     - 348
    * - ``core_station``
      - Acknowledge side of the crossing, global registers, init sweep
+     -
+     - 2,022
+   * - ``mta``
+     -
+     - 31,000
+     - 41,759 (flat, 9,820 flops)
 
+Synthesized counts are each unit synthesized alone with the kit's slow Liberty
+and no buffers (``make unit-cells``, run 02). The flat netlist after buffer
+removal holds about 49,000 cells, and the routed block about 51,000 logic
+cells once placement, the clock trees and repair have added theirs (run 08).
 The correlator depth is the sizing parameter of the block, with 16 to 28
 entries accepted. The first synthesis at the planned 24 entries gave about
-52,400 cells, far above the planned 32,000, because each CAN channel took
-about 1,300 cells instead of 950 and each correlator entry about 400 instead
-of 240. The depth is therefore 16, the value that comes nearest the plan, and
-the block holds about 49,000 cells (runs 01 and 02).
+52,400 cells, so the depth is 16, the smallest accepted, and the planned size
+of the block is about 50,000 cells rather than 32,000. The estimate was low
+for three reasons. Every register is a flop with a reset pin in this kit, and
+each CAN channel's configuration, CRC and header registers took about 1,300
+cells instead of 950. Each correlator entry holds a 48-bit timestamp, an entry
+index and a route number with its own comparator and age compare, about 400
+cells instead of 240. The merge queue and output prefetch of the event buffer
+are three records wide. Nothing is padded and no function is cut.
 
 SRAMs, clock gates and synchronizers sit behind the wrappers ``sram_map``,
 ``sram_bank``, ``sram_word``, ``clock_gate`` and ``sync_cell``. Clock gates
@@ -190,6 +228,15 @@ The 14 macros take 1.788 mm2. Every read is registered by flops inside the
 wrapper, placed at the macro's pin edge, and logic starts after that register.
 ``*_DLY`` is tied high and the BIST inputs are tied off.
 
+The single-port views give the data outputs (``A_DOUT``) a max_capacitance of
+``6.4e-14`` in a library whose capacitance unit is 1 pF. That is 64 fF written
+in farads, which no load could meet as written, and OpenROAD's repair stops on
+it (RSZ-0169). The flow therefore reads a run-time copy of those views with the
+limit as 0.064 pF, and the sign-off command reads the same 0.064 pF. Each
+``A_DOUT`` drives only its read register at the pin edge, and no data output
+was over the limit at any corner in run 08, so no pin needs an entry of its
+own.
+
 Timing budgets
 --------------
 
@@ -211,59 +258,92 @@ Floorplan
 ---------
 
 The outline is an L. The host-interface and capture-memory controller occupies
-a notch in the northeast corner, a third of the width and half the height.
-The die height of 1710 um is set by the tallest macro column. The width
-follows from the synthesized cell area, counted with scan flops and tie cells,
-so that cells and macros fill 53% of the L's core area (the core is 15 um
-inside the die). With 1.029 mm2 of cells and 1.788 mm2 of macros the core L
-is 5.315 mm2, and the die is 3847.68 um wide with the notch corner at
-x 2565.12, y 855 (run 02). The die and core are polygons, so the notch edges
-are die boundary and carry the ``pdu_`` and ``event_`` pins. The
-floorplan is drawn from the data flow: CAN receivers in a column at the west
-edge beside their pins, the timing banks in three stacks along the south with
-their pins facing one horizontal channel, the map column between the route
-banks and the arbiter zone, the arbiter below the notch's west-facing edge
-where the PDU pins are, and the event banks at the southeast, facing one
-channel that leads to the event pins on the notch's south-facing edge.
+a notch in the northeast corner, a third of the width and half the height. The
+outline was fixed at RTL freeze: a bounding box of 3879.36 by 1710 um, the
+notch corner at x 2586.24, y 855, and the core 15 um inside the die. With the
+frozen netlist's cells (counted with scan flops and tie cells) and 1.788 mm2 of
+macros, this L is 53% utilized (5.359 mm2 of core, run 08). The floorplan
+stage takes these numbers as they are, and the floorplan check holds the
+starting utilization on the L to 53% within one point.
+
+The macros are arranged along the event pipeline, so that each SRAM sits beside
+the logic that addresses it and takes its data:
 
 .. list-table::
    :header-rows: 1
 
-   * - Region or macro
-     - Place (um)
-     - Orientation
-   * - CAN column
-     - x 0 to 450, full height, ``can_rx`` pins on the west edge
+   * - Unit
+     - Macros
+     - Pins
+     - Region (um)
+   * - ``can_rx`` (x16), ``can_merge``
      -
-   * - Timing banks
-     - Stacks at x 470, 1195 and 1920. Lower row ``u_arrival_high``,
-       ``u_tolerance``, ``u_counts`` at y 20, upper row ``u_arrival_low``,
-       ``u_period``, ``u_jitter`` at y 500
-     - Lower MX, upper R0, pins facing the channel at y 240 to 500
-   * - Event banks
-     - 840 um west of the east edge, ``u_event_bank1`` at y 20,
-       ``u_event_bank0`` at y 560
-     - Bank 1 MX, bank 0 R0, facing one channel
-   * - Route banks and correlator
-     - x 490, ``u_route_bank1`` at y 875 (MX), ``u_route_bank0`` at y 1499 (R0)
-     - The table sits in the channel between them
-   * - Map column
-     - x 1314, ways 0 and 2 around a channel at y 1409 to 1571, ways 1 and 3
-       around a channel at y 994 to 1151
-     - R0 above each channel, MX below
-   * - Arbiter zone
-     - From the map column to the notch, y 855 to 1710, ``pdu_`` pins on the
-       notch's west-facing edge
+     - ``can_rx`` on the west edge
+     - West strip x 15 to 565, y 140 to 1695, one row per channel in pin
+       order. The merge's end and its header bus leave at the strip's east
+       edge
+   * - ``event_arbiter``, ``pdu_input``, ``core_station``, ``config_ring``,
+       ``deadline_scan``
      -
-   * - Ring and test pins
-     - South edge, x 40 to 430
+     - ``pdu_`` on the notch's west-facing edge, y 1080 to 1485; ring and
+       test pins on the south edge, x 40 to 430
+     - Free column x 565 to 830 north of the timing stacks, between the CAN
+       strip and the map column. The PDU link register stays at its pins
+   * - ``id_map``
+     - ``u_map_way0..3`` at x 829.92: way 1 (MX) at y 875, way 3 (R0) at
+       y 1151, way 0 (MX) at y 1290, way 2 (R0) at y 1571
+     - Ways face two channels, y 994 to 1151 and y 1409 to 1571
+     - Hash registers at the address pins, read registers and the way compare
+       in the two channels, which open east toward the correlator
+   * - ``route_correlator``
+     - ``u_route_bank1`` (MX) at y 875 and ``u_route_bank0`` (R0) at y 1499,
+       x 1786.08, flush with the core's east edge
+     - Both face the channel y 1066 to 1499
+     - The flop table, match, route update and live-value table in that
+       channel and in the 360 um between the map column and the banks (about
+       0.67 mm2 for 0.25 mm2 of cells), beside the way compare and the PDU
+       pins
+   * - ``timing_unit``
+     - Three stacks at x 570 (``u_counts`` MX at y 20, ``u_jitter`` R0 at
+       y 500), 1316.16 (``u_tolerance``, ``u_period``) and 2062.08
+       (``u_arrival_high``, ``u_arrival_low``)
+     - All face the channel y 240 to 500
+     - Transport register, forwarding and update in that channel. The
+       arrival stack is the east one, nearest the correlator, which takes its
+       insert from the arrival and flag words
+   * - ``event_buffer``
+     - ``u_event_bank1`` (MX) at y 20 and ``u_event_bank0`` (R0) at y 560,
+       840 um west of the east edge
+     - Both face the channel y 211 to 560; ``event_`` pins on the notch's
+       south-facing edge
+     - Merge queue in the gap west of the banks, output prefetch under the
+       event pins
+   * - Clocks and resets
      -
+     - ``clk_core`` and ``rst_core_n`` at x 1266 to 1306 on the south edge,
+       under the gap between the first two stacks; ``clk_ring`` and
+       ``rst_ring_n`` beside the ring pins
+     -
+
+The gaps between the timing stacks are 60.5 um wide and hold no cells, so
+that the wires between the timing channel and the north half pass through
+them. The passage between the timing stacks' top (y 720) and the north
+macros (y 875) carries the map index to the timing transport register. The
+lower route bank closes the correlator's channel to the south, so the
+correlator's records and the table insert pass through the 360 um west of the
+bank. An event's path is thus west to
+east: CAN strip or PDU pins, arbiter in the free column, map column, way
+compare, then north-east into the correlator's channel and south into the
+timing channel, and the records east to the event banks.
 
 Every SRAM has its pins on one long edge on Metal2, so every macro faces a
 channel and none is rotated. Macros block Metal1 to Metal4. Signals route on
-Metal1 to Metal5. The power grid uses Metal5 and TopMetal1, with Metal5 straps
-over each SRAM to reach its Metal4 supply pins, and the block's supply pins on
-TopMetal1. TopMetal2 belongs to the chip and holds no shape of the block.
+Metal2 to Metal5, and the cells' pins are on Metal1. Global routing keeps 65%
+of Metal2, 50% of Metal3 and 15% of Metal4 and Metal5 in reserve for detailed
+routing at the pins. The power grid uses Metal5 and TopMetal1, with Metal5
+straps over each SRAM to reach its Metal4 supply pins, and the block's supply
+pins on TopMetal1. TopMetal2 belongs to the chip and holds no shape of the
+block.
 
 Test
 ----

@@ -34,15 +34,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts [format "cell area %.0f um2 with scan flops, macro area %.0f um2" $cell_area $macro_area]
 
-# Derive the die width from the utilization target
-# The core L is the bounding box less the margin and the notch, (W - 2m)(H - 2m) - W H / 6 for a notch of W/3 by H/2.
+# Take the fixed outline, and keep the east macros clear of the last timing stack
 set height $die_height
 set margin $core_margin
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set notch_area_per_width [expr {$notch_width_fraction * $notch_height_fraction * $height}]
-set width [expr {($core_area + 2 * $margin * ($height - 2 * $margin)) / ($height - 2 * $margin - $notch_area_per_width)}]
-
-# Keep the east macros clear of the last timing stack, with the event link's gap between them
+set width $die_width
 set west_edge 0.0
 foreach {pattern x y orientation} $west_macros {
   set master [[lindex [find_macros $pattern] 0] getMaster]
@@ -50,12 +45,9 @@ foreach {pattern x y orientation} $west_macros {
 }
 set widest_east 0.0
 foreach {pattern from_east y orientation} $east_macros { set widest_east [expr {max($widest_east, $from_east)}] }
-set minimum_width [expr {$west_edge + $event_link_gap + $widest_east}]
-if {$width < $minimum_width} {
-  puts [format "WARNING: derived width %.1f um is below the macro arrangement's %.1f um, using that" $width $minimum_width]
-  set width $minimum_width
+if {$width < $west_edge + $event_link_gap + $widest_east} {
+  error [format "the outline's %.1f um are below the macro arrangement's %.1f um" $width [expr {$west_edge + $event_link_gap + $widest_east}]]
 }
-set width [expr {ceil($width / 2.88) * 2.88}]
 set notch_x [expr {round($width * (1 - $notch_width_fraction) / 0.48) * 0.48}]
 set notch_y [expr {$height * (1 - $notch_height_fraction)}]
 puts [format "die %.2f x %.2f um, notch from x %.2f y %.2f" $width $height $notch_x $notch_y]
@@ -157,7 +149,8 @@ proc bus_ports {pattern} {
 spread_pins [bus_ports can_rx*] west $core_margin [expr {$height - $core_margin}]
 
 # Place the PDU link on the notch's west-facing edge
-spread_pins [concat pdu_valid pdu_ready [bus_ports pdu_data*]] notch_west [expr {$notch_y + 20}] [expr {$height - 20}]
+lassign $pdu_pin_span pdu_from pdu_to
+spread_pins [concat pdu_valid pdu_ready [bus_ports pdu_data*]] notch_west $pdu_from $pdu_to
 
 # Place the event link on the notch's south-facing edge
 spread_pins [concat event_valid event_ready [bus_ports event_data*]] notch_south [expr {$notch_x + 20}] [expr {$width - 20}]

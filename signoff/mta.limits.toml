@@ -65,3 +65,10 @@ top_supply_layer = "TopMetal1"
 [[goal]]
 figure = "bench_accepted_events_per_1000_cycles"
 min = 875
+
+# Outline at RTL freeze: the L that 53% starting utilization gives the frozen netlist,
+# 3879.36 x 1710 um bounding box with the northeast notch; the die is fixed from here on
+[[goal]]
+figure = "die_area_um2"
+min = 6570000
+max = 6640000

@@ -35,10 +35,11 @@ set supply_pin_layer TopMetal1
 set forbidden_layers {TopMetal2}
 
 # Floorplan outline
-# The die height is set by the tallest macro column and stays fixed.
-# Synthesis then sets the width, so that cells, scan flops and macros fill 53% of the L.
+# The outline was fixed at RTL freeze: the L whose bounding box 53% starting utilization gave the frozen netlist.
+# The floorplan reports utilization on it, and the floorplan check holds that to 53%.
 set target_utilization 0.53
 set utilization_tolerance 0.01
+set die_width 3879.36
 set die_height 1710.0
 set core_margin 15.0
 set notch_width_fraction [expr {1.0 / 3.0}]
@@ -47,24 +48,30 @@ set scan_flop_area 63.504
 set macro_halo 5.0
 
 # Gaps under this width between two macros are kept free of cells for the wires that pass through them.
-set macro_gap_block 60.0
+set macro_gap_block 65.0
 
 # Macro columns anchored to the west edge
 # Each entry: instance name pattern, x, y, orientation.
-# The columns start 570 um in, leaving the west strip to the CAN receivers.
+# The lower row holds the three timing stacks, pins facing the update stage in the channel between their rows.
+# The arrival stack is the east one, nearest the correlator, which takes route flags and timestamps from it.
+# Gaps of 60.5 um between the stacks carry the wires between the channel and the north half.
+# In the north half the map column stands between a narrow free column beside the CAN receivers and the route
+# banks. The correlator table fills the 360 um between map and banks and the banks' channel, and its records
+# leave south through those 360 um, because the lower route bank closes the channel to the south.
+# The route banks stand flush with the core's east edge beside the notch.
 set west_macros {
-  *u_arrival_high*       570      20 MX
-  *u_arrival_low*        570     500 R0
-  *u_tolerance*         1295      20 MX
-  *u_period*            1295     500 R0
-  *u_counts*            2020      20 MX
-  *u_jitter*            2020     500 R0
-  *u_route_bank1*        590     875 MX
-  *u_route_bank0*        590    1499 R0
-  *u_map_way1*          1414  875.22 MX
-  *u_map_way3*          1414    1151 R0
-  *u_map_way0*          1414 1290.22 MX
-  *u_map_way2*          1414    1571 R0
+  *u_counts*             570      20 MX
+  *u_jitter*             570     500 R0
+  *u_tolerance*      1316.16      20 MX
+  *u_period*         1316.16     500 R0
+  *u_arrival_high*   2062.08      20 MX
+  *u_arrival_low*    2062.08     500 R0
+  *u_map_way1*        829.92  875.22 MX
+  *u_map_way3*        829.92    1151 R0
+  *u_map_way0*        829.92 1290.22 MX
+  *u_map_way2*        829.92    1571 R0
+  *u_route_bank1*    1786.08     875 MX
+  *u_route_bank0*    1786.08    1499 R0
 }
 
 # Event banks anchored to the east edge
@@ -79,7 +86,9 @@ set event_link_gap 55.0
 # Pin ranges
 set can_column_width 450.0
 set ring_pin_span {40.0 430.0}
-set core_clock_gap {1255.0 1295.0}
+set core_clock_gap {1266.0 1306.0}
+# The PDU pins face the route banks' channel, where no macro blocks Metal1 to Metal4 behind them.
+set pdu_pin_span {1080.0 1485.0}
 
 # Scan
 set asynchronous_ports {can_rx* rst_core_n rst_ring_n}
@@ -89,7 +98,7 @@ set synchronizer_first_stages {*first_stage*}
 set place_density 0.60
 
 # CAN receiver fences for global placement, one row each up the west strip
-# The rows start above the ring pins on the south edge, where the ring station and the core station go.
+# The rows start above the ring pins on the south edge, where the ring station goes.
 set can_region_x {15.0 565.0}
 set can_region_y {140.0 1695.0}
 set can_region_fanout 24
@@ -116,8 +125,8 @@ set route_slew_margin 20
 
 # Routing
 # Metal2 and Metal3 keep more of their tracks free in global routing, so that detailed routing has room at the pins.
-# At 0.65 and 0.5 on Metal2 and Metal3, the gaps between the timing stacks overflowed in global routing.
-set route_layer_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.1}
+# At 0.65 and 0.5 on Metal2 and Metal3 the 40 um gaps between the timing stacks overflowed (run 04); the gaps are now 60.5 um.
+set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
 set antenna_ratio_margin 10
