@@ -103,6 +103,10 @@ The time base is a 48-bit count of ``clk_core`` cycles. The logic reset clears
 it, and it increments in every cycle after that. Every timestamp in this
 document is a time-base value.
 
+Each unit reads its own registered copy of the count. Every copy equals the
+count in every cycle (offset zero), and no timestamp depends on which copy a
+unit reads.
+
 Ports
 -----
 

@@ -54,14 +54,20 @@ module mta
   // The flow stitches the chains and drives these.
   assign scan_out = 16'd0;
 
-  // time base
-  logic [47:0] time_now;
+  // time base copies
+  logic [47:0] time_can;
+  logic [47:0] time_event;
+  logic [47:0] time_route;
+  logic [47:0] time_station;
   logic tq_tick;
 
   time_base u_time_base (
     .clk(clk_core),
     .rst_n(core_reset_n),
-    .time_now(time_now),
+    .time_can(time_can),
+    .time_event(time_event),
+    .time_route(time_route),
+    .time_station(time_station),
     .tq_tick(tq_tick)
   );
 
@@ -122,7 +128,7 @@ module mta
     .channel_dlc(channel_dlc),
     .channel_age(channel_age),
     .channel_taken(channel_taken),
-    .time_now(time_now),
+    .time_now(time_can),
     .can_valid(can_valid),
     .can_header(can_header),
     .can_ready(can_ready)
@@ -141,7 +147,7 @@ module mta
     .pdu_valid(pdu_valid),
     .pdu_data(pdu_data),
     .pdu_ready(pdu_ready),
-    .time_now(time_now),
+    .time_now(time_event),
     .event_valid(pdu_event_valid),
     .event_header(pdu_event),
     .event_ready(pdu_event_ready)
@@ -173,7 +179,7 @@ module mta
     .clk(clk_core),
     .rst_n(core_reset_n),
     .init_active(init_active),
-    .time_now(time_now),
+    .time_now(time_event),
     .can_valid(can_valid),
     .can_header(can_header),
     .can_ready(can_ready),
@@ -258,7 +264,7 @@ module mta
     .init_index(init_index),
     .sweep_enable(sweep_enable),
     .route_timeout(route_timeout),
-    .time_now(time_now),
+    .time_now(time_route),
     .token_in(token_e3),
     .insert_valid(insert_valid),
     .insert_route(insert_route),
@@ -337,7 +343,7 @@ module mta
     .acknowledge(acknowledge),
     .core_ready(core_ready),
     .acknowledge_data(acknowledge_data),
-    .time_now(time_now),
+    .time_now(time_station),
     .init_active(init_active),
     .init_index(init_index),
     .config_valid(config_valid),
