@@ -254,7 +254,9 @@ the bit is sampled at the end of ``tseg1``, once, from the synchronized line.
 Values come from ``CAN_NOMINAL`` and ``CAN_DATA`` (see `Global registers`_).
 
 * Hard synchronization: when the channel is idle, a recessive-to-dominant edge
-  starts a frame and restarts the bit at that edge.
+  starts a frame and restarts the bit at that edge. In an FD frame the
+  recessive-to-dominant edge between FDF and res restarts the bit in the same
+  way, whatever its phase error.
 * Resynchronization: every other recessive-to-dominant edge inside the frame
   moves the sample point by the phase error, limited to ``sjw`` time quanta of
   the current phase. An edge in ``tseg1`` lengthens the bit, an edge in

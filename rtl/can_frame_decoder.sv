@@ -159,7 +159,8 @@ module can_frame_decoder (
   assign crc_bad = flexible ? ((long_crc ? ~crc21_zero : ~crc17_zero) | stuff_count_bad) : ~crc15_zero;
   assign fixed_stuff_error = bit_valid & (state == STATE_FIXED) & (group == 3'd0) & (bit_value == previous_bit);
 
-  assign hard_sync_mode = (state == STATE_WAIT) | (state == STATE_IDLE);
+  // hard-synchronize while idle and at the FDF-to-res edge of an FD frame
+  assign hard_sync_mode = (state == STATE_WAIT) | (state == STATE_IDLE) | (state == STATE_RES);
 
   // step through the fields, one received bit at a time
   always_ff @(posedge clk or negedge rst_n) begin
