@@ -81,7 +81,8 @@
       "+test=ring",
       "+test=resets",
       "+test=link_resets",
-      "+test=can_channels"
+      "+test=can_channels",
+      "+test=hard_sync"
     ],
     "timescale": "1ns/1ps"
   },

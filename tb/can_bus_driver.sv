@@ -21,6 +21,12 @@ module can_bus_driver (
   // receiver must resynchronize to. The dominant bit is shortened by the same time.
   real dominant_delay_ns = 0.0;
 
+  // Move the transmitter's bit phase by jump_ns at the first recessive-to-dominant edge at or
+  // after unstuffed bit jump_from (SOF is bit 0), and keep the new phase to the end of the frame.
+  // A negative jump brings the edge early and shortens the recessive bit before it.
+  int jump_from = -1;
+  real jump_ns = 0.0;
+
   // A rate switch takes effect at the sample point, so BRS and the CRC delimiter
   // are part nominal and part data bit, as ISO 11898-1 has the transmitter do.
   function automatic real bit_length(input bit_rate_e rate);
@@ -43,6 +49,7 @@ module can_bus_driver (
     can_bit_queue_t frame;
     realtime start;
     real elapsed;
+    int jump_bit;
 
     encode_frame(ide, id, fd, brs, rtr, dlc, data, error_kind, frame);
     delimiter_time = 0.0;
@@ -55,6 +62,13 @@ module can_bus_driver (
       repeat (11) frame.push_back(make_bit(1'b1, KIND_FRAME, RATE_NOMINAL));
     end
 
+    jump_bit = -1;
+    if (jump_from >= 0) begin
+      jump_bit = jump_edge(frame, jump_from);
+      if (jump_bit < 0)
+        $fatal(1, "can_bus_driver: no recessive-to-dominant edge after bit %0d", jump_from);
+    end
+
     // Wait for absolute bit ends so that rounding to 1 ps never accumulates
     start = $realtime;
     elapsed = 0.0;
@@ -64,6 +78,8 @@ module can_bus_driver (
         #(dominant_delay_ns);
       rx = frame[i].value;
       elapsed += bit_length(frame[i].rate);
+      if (i + 1 == jump_bit)
+        elapsed += jump_ns;
       #(start + elapsed - $realtime);
     end
   endtask

@@ -112,6 +112,27 @@ package can_frame_pkg;
     if (!(fd && brs)) brs_index = -1;
   endfunction
 
+  // Bus position of the first recessive-to-dominant edge at or after unstuffed bit head_index
+  function automatic int jump_edge(input can_bit_queue_t frame, input int head_index);
+    int first;
+    int field;
+    first = -1;
+    field = 0;
+    foreach (frame[i]) begin
+      if (frame[i].kind == KIND_FRAME) begin
+        if (field == head_index && first < 0)
+          first = i;
+        field++;
+      end
+    end
+    if (first < 1)
+      return -1;
+    for (int i = first; i < frame.size(); i++)
+      if (frame[i - 1].value && !frame[i].value)
+        return i;
+    return -1;
+  endfunction
+
   function automatic can_bit_t make_bit(input bit value, input bit_kind_e kind, input bit_rate_e rate);
     can_bit_t result;
     result.value = value;

@@ -119,6 +119,8 @@ module mta_tb;
     int error_kind;
     real delay_ns;
     bit ignored;
+    int jump_from;
+    real jump_ns;
   } can_job_t;
 
   can_job_t can_jobs[16][$];
@@ -160,6 +162,8 @@ module mta_tb;
         u_driver.data_sample_point = can_sample_point[c][1];
         u_driver.quick_recovery = can_quick_recovery;
         u_driver.dominant_delay_ns = can_dominant_delay_ns;
+        u_driver.jump_from = job.jump_from;
+        u_driver.jump_ns = job.jump_ns;
         u_driver.send_frame(job.ide, job.id, job.fd, job.brs, job.rtr, job.dlc, data, job.error_kind, delimiter);
         sample = (job.fd && job.brs) ? can_sample_point[c][1] * can_bit_ns[c][1] : can_sample_point[c][0] * can_bit_ns[c][0];
         can_finished(c, job, delimiter + sample);
@@ -554,7 +558,7 @@ module mta_tb;
   task automatic can_frame(input int channel, input bit ide, input bit [28:0] id, input bit fd, input bit brs,
                            input bit rtr, input bit [3:0] dlc, input int error_kind);
     can_pending++;
-    can_jobs[channel].push_back('{ide, id, fd, brs, rtr, dlc, error_kind, 0.0, 1'b0});
+    can_jobs[channel].push_back('{ide, id, fd, brs, rtr, dlc, error_kind, 0.0, 1'b0, -1, 0.0});
   endtask
 
   // a train of classical base frames on one channel
@@ -562,7 +566,7 @@ module mta_tb;
     for (int i = 0; i < frames; i++) begin
       can_pending++;
       can_jobs[channel].push_back('{1'b0, 29'(11'h120 + channel), 1'b0, 1'b0, 1'b0, 4'((channel + i) % 3), error_kind,
-                                    (i == 0) ? delay_ns : 0.0, 1'b0});
+                                    (i == 0) ? delay_ns : 0.0, 1'b0, -1, 0.0});
     end
   endtask
 
@@ -1528,17 +1532,21 @@ module mta_tb;
     word[31] = enable;
     write(CAN_NOMINAL + 14'(channel), word);
     write(CAN_DATA + 14'(channel), can_timing_word(data));
+    can_follow(channel, nominal, data);
+  endtask
+
+  function automatic void can_follow(input int channel, input int nominal[4], input int data[4]);
     can_bit_ns[channel][0] = 3.0 * u_clock.core_period * nominal[0] * (1 + nominal[1] + nominal[2]);
     can_bit_ns[channel][1] = 3.0 * u_clock.core_period * data[0] * (1 + data[1] + data[2]);
     can_sample_point[channel][0] = real'(1 + nominal[1]) / real'(1 + nominal[1] + nominal[2]);
     can_sample_point[channel][1] = real'(1 + data[1]) / real'(1 + data[1] + data[2]);
-  endtask
+  endfunction
 
   function automatic can_job_t can_job(input int channel, input bit ide, input bit fd, input bit brs, input bit rtr,
                                        input int dlc, input int error_kind);
     bit [28:0] id;
     id = ide ? 29'h1234567 + 29'(channel) : 29'(11'h120 + channel);
-    return '{ide, id, fd, brs, rtr, 4'(dlc), error_kind, 0.0, 1'b0};
+    return '{ide, id, fd, brs, rtr, 4'(dlc), error_kind, 0.0, 1'b0, -1, 0.0};
   endfunction
 
   // Formats and error kinds, with lengths that vary by channel. FD lengths up to DLC 10
@@ -1705,7 +1713,7 @@ module mta_tb;
     u_model.external.delete();
     for (int c = 0; c < 16; c++) begin
       can_pending++;
-      can_jobs[c].push_back('{1'b0, 29'h7E2, 1'b0, 1'b0, 1'b1, 4'd0, ERROR_NONE, (c == 0) ? 40.0 : 0.0, 1'b0});
+      can_jobs[c].push_back('{1'b0, 29'h7E2, 1'b0, 1'b0, 1'b1, 4'd0, ERROR_NONE, (c == 0) ? 40.0 : 0.0, 1'b0, -1, 0.0});
     end
     wait (can_pending == 0);
     cycles(100);
@@ -1763,6 +1771,122 @@ module mta_tb;
     read(JITTER + 14'd344, data);
   endtask
 
+  // CAN_STATUS read through the ring alone, for a channel whose error kind the model cannot know
+  task automatic can_status_raw(input int channel, output bit [31:0] data);
+    bit [6:0] status;
+    longint at;
+    do
+      message(3'd2, 4'd5, CAN_STATUS + 14'(channel), 0, status, data, at);
+    while (status == BUSY || status == NOT_READY);
+    if (status != DONE)
+      error($sformatf("read of CAN_STATUS %0d answered %0d", channel, status));
+    do
+      message(3'd3, 4'd5, 0, 0, status, data, at);
+    while (status == BUSY);
+    if (status != DONE)
+      error($sformatf("fetch of CAN_STATUS %0d answered %0d", channel, status));
+  endtask
+
+  // an FD frame of 8 data bytes whose bit phase jumps at the first recessive-to-dominant edge from bit jump_from
+  function automatic can_job_t jump_job(input int channel, input bit ide, input bit brs, input int jump_from,
+                                        input real jump_tq, input bit rejected);
+    can_job_t job;
+    job = can_job(channel, ide, 1'b1, brs, 1'b0, 8, ERROR_NONE);
+    job.jump_from = jump_from;
+    job.jump_ns = jump_tq * 3.0 * u_clock.core_period;
+    job.ignored = rejected;
+    return job;
+  endfunction
+
+  // run 12: phase jumps at the FDF-to-res edge and at an edge of the data field
+  task automatic run_hard_sync();
+    bit [31:0] data;
+    int reset_nominal[4];
+    int reset_data[4];
+    int narrow_nominal[4];
+    int late_tq;
+    int early_tq;
+    bit ide[6];
+    bit brs[6];
+    int jump_from[6];
+    real jump_tq[6];
+    u_model.strict_order = 0;
+    bring_up();
+
+    // A time quantum is one tick at prescaler 1, 3 clk_core cycles (25 ns). At the reset timing a
+    // nominal bit is 40 tq, sampled at 30 tq, with sjw 10, and a data bit is 8 tq, sampled at 6 tq.
+    reset_nominal = '{1, 29, 10, 10};
+    reset_data = '{1, 5, 2, 2};
+
+    // The late jump of 20 tq is 10 tq beyond sjw and still 10 tq ahead of the res sample point.
+    // Resynchronization alone would take 10 tq, 1.25 data bits, into the data phase.
+    late_tq = 20;
+
+    // At the reset timing tseg2 equals sjw, so an edge earlier than sjw would precede the FDF
+    // sample point. The early channels take sjw 2, and their edge comes 7 tq early, 3 tq after
+    // that sample point. Resynchronization alone would leave 5 tq against the 2 tq from the
+    // data sample point to the end of the bit.
+    narrow_nominal = '{1, 29, 10, 2};
+    early_tq = 7;
+
+    // Channels 0 to 3 jump at the res bit (unstuffed bit 15 in the base format, 34 in the
+    // extended one) and must receive the frame. Channels 4 and 5 make the same jump at the first
+    // edge of the data field, 7 bits later, where only the data-phase sjw of 2 tq applies, so
+    // they must count an error and report no header for that frame.
+    ide = '{1'b0, 1'b1, 1'b0, 1'b1, 1'b0, 1'b1};
+    brs = '{1'b0, 1'b1, 1'b0, 1'b1, 1'b1, 1'b1};
+    jump_tq = '{late_tq, late_tq, -early_tq, -early_tq, late_tq, -early_tq};
+    foreach (jump_from[c])
+      jump_from[c] = (ide[c] ? 34 : 15) + ((c >= 4) ? 7 : 0);
+
+    for (int c = 0; c < 6; c++) begin
+      can_job_t job;
+      job = can_job(c, ide[c], 1'b1, 1'b0, 1'b0, 0, ERROR_NONE);
+      map_place(map_key(5'(c), ide[c], job.id), 360 + c);
+      entry_setup(360 + c, 1, 0, 1);
+      if (jump_tq[c] > 0)
+        can_follow(c, reset_nominal, reset_data);
+      else
+        can_timing(c, 1'b1, narrow_nominal, reset_data);
+    end
+    sync();
+    $display("%0d hard sync: late jump %0d tq at sjw 10, early jump %0d tq at sjw 2", cycle(), late_tq, early_tq);
+
+    // Send a plain frame first, so that the jumped frame makes a late record with its frame end.
+    // The channels with a jump in the data field must drop that frame and take the next one.
+    for (int c = 0; c < 6; c++) begin
+      can_pending += 2;
+      can_jobs[c].push_back(can_job(c, ide[c], 1'b1, brs[c], 1'b0, 8, ERROR_NONE));
+      can_jobs[c].push_back(jump_job(c, ide[c], brs[c], jump_from[c], jump_tq[c], c >= 4));
+      if (c >= 4) begin
+        can_pending++;
+        can_jobs[c].push_back(can_job(c, ide[c], 1'b1, brs[c], 1'b0, 3, ERROR_NONE));
+      end
+    end
+    wait (can_pending == 0);
+    cycles(300);
+    $display("%0d hard sync: frames sent", cycle());
+
+    // frames and errors of each channel
+    for (int c = 0; c < 4; c++)
+      read_expect(CAN_STATUS + 14'(c), 32'h0000_0002, '1);
+    for (int c = 4; c < 6; c++) begin
+      can_status_raw(c, data);
+      $display("%0d hard sync: channel %0d status %08h after a jump in the data field", cycle(), c, data);
+      if (data[15:0] != 16'd2 || data[23:16] + data[31:24] != 8'd1)
+        error($sformatf("channel %0d status %08h, expected 2 frames and 1 error", c, data));
+      write(CAN_STATUS + 14'(c), 0);
+      read_expect(CAN_STATUS + 14'(c), 32'h0, '1);
+    end
+
+    // one late record for every channel, and no miss
+    for (int c = 0; c < 6; c++) begin
+      read_expect(COUNTS + 14'(360 + c), 32'h0000_0001, 32'h0000_FFFF);
+      read(ARRIVAL + 14'(360 + c), data);
+    end
+    read_expect(MAP_MISSES, 32'h0, '1);
+  endtask
+
   // watchdog
   initial begin
     real limit_us;
@@ -1797,6 +1921,7 @@ module mta_tb;
       "link_resets": run_link_resets();
       "can_formats": run_can_formats();
       "can_channels": run_can_channels();
+      "hard_sync": run_hard_sync();
       default: error($sformatf("unknown test %s", test));
     endcase
     finish();
