@@ -100,3 +100,12 @@ the 1.788 mm2 of macros.
      - 0
      - 0 (DRC deck), LVS clean
      - 1.280 after the clock trees
+   * - `10 <10-floorplan-trial.rst>`_
+     - f1f4d85, depth 16 (frozen)
+     - Global route (trial of the data-flow floorplan)
+     - -0.124 (global routes, repaired)
+     - not recorded
+     - -1.021 (hold repair stopped)
+     - 0
+     - not routed
+     - 1.269 after the clock trees
