@@ -102,14 +102,36 @@ module route_correlator
     taken_stamp_e4 <= match_stamp;
   end
 
-  // saturate the latency
-  logic [47:0] latency;
+  // subtract the low halves
+  logic [23:0] latency_low;
+  logic low_carry;
+
+  prefix_adder #(.WIDTH(24)) u_latency (
+    .a(event_stamp_e4[23:0]),
+    .b(~taken_stamp_e4[23:0]),
+    .carry_in(1'b1),
+    .sum(latency_low),
+    .carry_out(low_carry)
+  );
+
+  // test the high halves
+  // The upper half of the difference is zero when the high halves are equal, or when they
+  // are one apart and the low half borrows. Both tests are carry-free.
+  logic [23:0] step_sum;
+  logic [23:0] step_carry;
+  logic high_equal;
+  logic high_step;
   logic latency_over;
   logic [23:0] latency_saturated;
 
-  assign latency = event_stamp_e4 - taken_stamp_e4;
-  assign latency_over = |latency[47:24];
-  assign latency_saturated = latency_over ? 24'hFFFFFF : latency[23:0];
+  assign step_sum = event_stamp_e4[47:24] ^ ~taken_stamp_e4[47:24];
+  assign step_carry = {event_stamp_e4[46:24] | ~taken_stamp_e4[46:24], 1'b0};
+  assign high_equal = (event_stamp_e4[47:24] == taken_stamp_e4[47:24]);
+  assign high_step = (step_sum == step_carry);
+
+  // saturate the latency
+  assign latency_over = low_carry ? !high_equal : !high_step;
+  assign latency_saturated = latency_over ? 24'hFFFFFF : latency_low;
 
   // pick banks from the live-value table
   logic [511:0] live_bank;
