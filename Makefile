@@ -79,7 +79,7 @@ final: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.png $(BUILD_DIR)/final_units.pn
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 
 $(BUILD_DIR)/cts.inputs: FORCE
-	@$(STAMP) $@ $(BUILD_DIR)/placed.odb flow/cts.tcl $(SETTINGS) $(CONSTRAINTS)
+	@$(STAMP) $@ $(BUILD_DIR)/placed.odb flow/cts.tcl flow/clock_report.tcl $(SETTINGS) $(CONSTRAINTS)
 
 $(BUILD_DIR)/cts.inputs: $(BUILD_DIR)/placed.odb
 

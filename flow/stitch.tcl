@@ -54,6 +54,11 @@ proc is_first_stage {inst} {
   return 0
 }
 
+# Find whether a flop's clock comes from a clock port, through buffers only
+proc is_free_running {inst} {
+  return [expr {[lindex [driver_of [$inst findITerm CLK]] 0] eq "port"}]
+}
+
 # Order flops in a serpentine over horizontal bands
 proc serpentine {insts band} {
   set keyed {}
@@ -113,15 +118,21 @@ foreach {clock range} $scan_domains {
     set to [expr {($chain + 1) * $total / $chain_count - 1}]
     set members [lrange $ordered $from $to]
 
-    # Keep a synchronizer's first stage off the chain end
-    if {[is_first_stage [lindex $members end]]} {
-      set swap [llength $members]
-      while {[incr swap -1] >= 0 && [is_first_stage [lindex $members $swap]]} {}
-      if {$swap < 0} { error "chain $index holds only synchronizer first stages" }
-      set moved [lindex $members $swap]
-      set members [lreplace $members $swap $swap]
-      lappend members $moved
-    }
+    # End the chain on a free-running flop that is no synchronizer's first stage
+    # Both ends are port registers in functional mode, and a gated flop there missed the port skew budget.
+    set tail [llength $members]
+    while {[incr tail -1] >= 0 && ([is_first_stage [lindex $members $tail]] || ![is_free_running [lindex $members $tail]])} {}
+    if {$tail < 0} { error "chain $index has no free-running flop to end on" }
+    set moved [lindex $members $tail]
+    set members [lreplace $members $tail $tail]
+    lappend members $moved
+
+    # Start the chain on a free-running flop
+    set head 0
+    while {$head < [llength $members] - 1 && ![is_free_running [lindex $members $head]]} { incr head }
+    if {$head == [llength $members] - 1} { error "chain $index has no free-running flop to start on" }
+    set moved [lindex $members $head]
+    set members [linsert [lreplace $members $head $head] 0 $moved]
 
     # Stitch from scan_in through the flops to scan_out
     set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
