@@ -55,13 +55,58 @@ domain, whose reset comes from a flop and is applied to the flops' asynchronous
 reset pins, and they leave reset one edge after it. Recovery and removal of the
 logic reset are therefore ordinary timed paths, and no logic output changes
 inside the setup window of a port flop. In ``test_mode`` the reset pin drives
-both resets directly, so that the tester controls them.
+both resets directly, so that the tester controls them, and in ``shift`` the
+reset pins are timed as ordinary inputs with the shift budget of 18 ns.
 
 Clock uncertainty is 40 ps for hold and 250 ps for setup in every mode, with
 5% OCV derates, early and late, on cells and nets. Timing is signed off at the
 slow corner (1.08 V, 125 C, maximum RC) and the fast corner (1.32 V, -40 C,
 minimum RC, SRAMs at their -55 C view), with the typical corner (1.2 V, 25 C)
 for clock slew and power.
+
+Clock trees
+~~~~~~~~~~~
+
+The ``clk_core`` tree has three parts. A trunk, laid by script from the pin on
+the south edge, halves the free-running registers and the outer clock gates
+across the long side of their spread, level by level, until each group holds
+at most 256 sinks. That gives 32 taps where the registers are, with each parent
+buffer midway between its children and a repeater every 600 um. Each tap is a
+chain of three ``sg13g2_buf_16``, and below the taps and below every clock
+gate the tree builder makes local trees with leaf clusters of at most 8 sinks.
+A clock gate is placed at the centroid of its registers before the trunk is
+laid, and a gate whose registers span more than 400 um or fall apart at a gap
+of more than 100 um is cloned, one clone to each cluster. A gate, a port
+register or an SRAM clock pin that is still late then joins its tree one
+buffer higher, so no delay buffers balance the trees. The scan chains start and
+end on free-running flops, because a scan chain end is a port register in
+``func``. ``clk_ring`` keeps a plain tree from the tree builder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Target
+     - Corner
+   * - Port registers from the mean arrival
+     - 300 ps at most (the specification allows 500 ps)
+     - slow
+   * - Clock pin slew at registers and macros
+     - 150 ps at most
+     - typical
+   * - SRAM clock pin against the earliest register at its port
+     - never later
+     - slow
+   * - Insertion delay of ``clk_core``
+     - 3.5 ns at most, with no delay buffers
+     - slow
+   * - Clock power
+     - reported, with default activity, after the tree
+     - typical
+
+The clock-tree stage reports each figure in its log (``clk_core arrival``,
+``port registers``, ``clock pin slew at the typical corner`` and the clock
+power from a session with only the typical corner loaded).
 
 Event pipeline
 --------------
