@@ -1695,6 +1695,23 @@ module mta_tb;
     can_dominant_delay_ns = 0.0;
     can_status_check();
 
+    // Use prescalers 2 and 3 on every channel, nominal and data, so that a time quantum
+    // spans several ticks everywhere.
+    for (int c = 0; c < 16; c++) begin
+      can_timing(c, 1'b1, '{2 + c % 2, 3, 2, 1}, '{3 - c % 2, 2, 1, 1});
+      write(CAN_STATUS + 14'(c), 0);
+    end
+    sync();
+    $display("%0d channels at prescalers 2 and 3", cycle());
+    for (int c = 0; c < 16; c++) begin
+      can_frame(c, 1'b0, 29'(11'h120 + c), 1'b0, 1'b0, 1'b0, 4'd8, ERROR_NONE);
+      can_frame(c, 1'b1, 29'h1234567 + 29'(c), 1'b1, 1'b1, 1'b0, 4'd9, ERROR_NONE);
+    end
+    wait (can_pending == 0);
+    cycles(200);
+    for (int c = 0; c < 16; c++)
+      read_expect(CAN_STATUS + 14'(c), 32'h0000_0002, '1);
+
     // all channels at 4 time quanta a bit
     for (int c = 0; c < 16; c++) begin
       can_timing(c, 1'b1, fastest, fastest);
