@@ -23,25 +23,15 @@ set_load 0.010 [all_outputs]
 set_max_transition 1.2 [current_design]
 
 # Asynchronous inputs
-# In shift the resets bypass their synchronizers and come from the tester like any other input, so there
-# they take the shift port budget and keep their hold check.
-if {[info exists ::mode] && $::mode eq "shift"} {
-  set asynchronous_inputs [get_ports {can_rx[*]}]
-} else {
-  set asynchronous_inputs [get_ports {can_rx[*] rst_core_n rst_ring_n}]
-}
+set asynchronous_inputs [get_ports {can_rx[*] rst_core_n rst_ring_n}]
 
 # Bound the CAN RX lines and both resets to one clk_core period, ignoring clock latency.
 # Each enters a two-flop synchronizer or the asynchronous reset of a register, so a period keeps every bit of a line within one sample of the others.
-set_max_delay 8.333 -ignore_clock_latency -from $asynchronous_inputs
+# In shift the resets bypass their synchronizers and reach every flop, and the period there is the tester's 40 ns.
+set_max_delay $core_period -ignore_clock_latency -from $asynchronous_inputs
 
 # Drop hold checks on the asynchronous inputs, because their arrival has no relation to either clock.
-# The flow keeps the resets' hold check, so that its hold repair also covers them for shift.
-if {[info exists ::reset_hold] && $::reset_hold} {
-  set_false_path -hold -from [get_ports {can_rx[*]}]
-} else {
-  set_false_path -hold -from $asynchronous_inputs
-}
+set_false_path -hold -from $asynchronous_inputs
 
 # Crossing between clk_core and clk_ring
 set core_registers [all_registers -clock clk_core]

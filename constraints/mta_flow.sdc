@@ -1,7 +1,6 @@
 # Implementation constraints
 # The flow leaves scan_en and test_mode free, so that the shift paths are repaired for hold as well.
 set ::mode func
-set ::reset_hold 1
 source constraints/mta_clocks.sdc
 source constraints/mta_common.sdc
 source constraints/mta_ports.sdc

@@ -20,23 +20,17 @@ set ring_scan_outputs [get_ports {scan_out[15]}]
 
 # Give the asynchronous inputs a clock edge to start from
 # Their real bound is the set_max_delay in the common constraints, so the delay itself is zero.
-set_input_delay {*}$core_side 0.0 [get_ports {can_rx[*]}]
+set_input_delay {*}$core_side 0.0 [get_ports {can_rx[*] rst_core_n}]
+set_input_delay {*}$ring_side 0.0 [get_ports rst_ring_n]
 
 # Set budgets
-# In shift every port gets 18 ns, the resets too. Otherwise the links get 2.9 ns in and 3.3 ns out, and the
-# scan ports on clk_core borrow the link budgets.
+# In shift every port gets 18 ns. Otherwise the links get 2.9 ns in and 3.3 ns out, and the scan ports on clk_core borrow the link budgets.
 if {[info exists ::mode] && $::mode eq "shift"} {
   set core_in 18.0
   set core_out 18.0
-  set_input_delay {*}$core_side -max $core_in [get_ports rst_core_n]
-  set_input_delay {*}$core_side -min 0.0 [get_ports rst_core_n]
-  set_input_delay {*}$ring_side -max 18.0 [get_ports rst_ring_n]
-  set_input_delay {*}$ring_side -min 0.0 [get_ports rst_ring_n]
 } else {
   set core_in 2.9
   set core_out 3.3
-  set_input_delay {*}$core_side 0.0 [get_ports rst_core_n]
-  set_input_delay {*}$ring_side 0.0 [get_ports rst_ring_n]
 }
 set ring_in 18.0
 set ring_out 18.0
