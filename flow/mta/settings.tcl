@@ -123,6 +123,14 @@ set hold_margin 0.12
 set hold_buffer_percent 10
 set route_slew_margin 20
 
+# Wire parasitics for placement and global routing
+# A fit of run 08's extracted nets against their global routes found Metal5 at twice the platform's capacitance
+# (1.84e-4 against 0.86e-4 pF/um, nominal) and 20 ohm in each signal via against the platform's 2 ohm, so long
+# Metal5 nets were repaired for half their load. Metal5 takes the fit, scaled for the estimate's longer wires and
+# for the slow corner (1.55e-4 times 1.12); the other layers keep the platform's values.
+set layer_capacitance {Metal5 1.74e-4}
+set via_resistance 0.02
+
 # Routing
 # Metal2 and Metal3 keep more of their tracks free in global routing, so that detailed routing has room at the pins.
 # At 0.65 and 0.5 on Metal2 and Metal3 the 40 um gaps between the timing stacks overflowed (run 04); the gaps are now 60.5 um.
