@@ -104,19 +104,25 @@ $(BUILD_DIR)/routed.odb: $(BUILD_DIR)/routed.inputs
 	$(call openroad,flow/detail_route.tcl,$(BUILD_DIR)/detail_route.log)
 	@grep -E "route violations|antenna rounds|antenna nets left" $(BUILD_DIR)/detail_route.log
 
-# Timing repair on the routed database, outside the chain to the final database
-# Its detailed routing stops with DRT-1010 (see runs/08), so the final database is built from the routed one.
-eco: $(BUILD_DIR)/eco.odb
+# Timing repair on the routed database, on parasitics extracted as sign-off extracts them
+# Stepping B runs the same stage with its own constraints (ECO_SDC) and stage names (ECO_INPUT, ECO_STAGE).
+# Stepping A's chain does not use it yet (see runs/12).
+ECO_INPUT ?= routed
+ECO_STAGE ?= eco
+ECO_SDC ?=
+export ECO_INPUT ECO_STAGE ECO_SDC
+eco: $(BUILD_DIR)/$(ECO_STAGE).odb
 
-$(BUILD_DIR)/eco.inputs: FORCE
-	@$(STAMP) $@ $(BUILD_DIR)/routed.odb flow/eco.tcl $(SETTINGS) $(CONSTRAINTS)
+$(BUILD_DIR)/$(ECO_STAGE).inputs: FORCE
+	@$(STAMP) $@ $(BUILD_DIR)/$(ECO_INPUT).odb flow/eco.tcl flow/eco_report.tcl flow/eco_extract.tcl $(SETTINGS) $(CONSTRAINTS) $(ECO_SDC)
 
-$(BUILD_DIR)/eco.inputs: $(BUILD_DIR)/routed.odb
+$(BUILD_DIR)/$(ECO_STAGE).inputs: $(BUILD_DIR)/$(ECO_INPUT).odb
 
-$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.inputs
-	$(call openroad,flow/eco.tcl,$(BUILD_DIR)/eco.log)
-	@grep -E "repair:|corner worst|^tns|nets to route|route violations|antenna nets left" $(BUILD_DIR)/eco.log
+$(BUILD_DIR)/$(ECO_STAGE).odb: $(BUILD_DIR)/$(ECO_STAGE).inputs
+	$(call openroad,flow/eco.tcl,$(BUILD_DIR)/$(ECO_STAGE).log)
+	@grep -E "^eco:" $(BUILD_DIR)/$(ECO_STAGE).log
 
+# Stepping A's final database comes from the routed one, because on run 08 the repair stage made setup worse
 $(BUILD_DIR)/final.inputs: FORCE
 	@$(STAMP) $@ $(BUILD_DIR)/routed.odb flow/final.tcl $(SETTINGS) $(CONSTRAINTS)
 
@@ -231,8 +237,9 @@ signoff: final views power-sources
 	$(MAKE) --no-print-directory reset-x || failed="$$failed reset-x"; \
 	$(MAKE) --no-print-directory hold-share HOLD_DB=$(BUILD_DIR)/final.odb || failed="$$failed hold-share"; \
 	$(MAKE) --no-print-directory topmetal2 GDS=$(BUILD_DIR)/final.gds || failed="$$failed topmetal2"; \
+	$(MAKE) --no-print-directory signoff-b || failed="$$failed stepping-b"; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi; \
-	echo "sign-off: no check failed, see the signoff verdict above"
+	echo "sign-off: no check failed, see the signoff verdicts above"
 
 # Scan flush on a netlist written from SCAN_DB
 scan-flush:
@@ -272,6 +279,99 @@ hold-share-selftest: place
 
 topmetal2-selftest:
 	$(PYTHON_EXE) scripts/topmetal2_selftest.py $(CHECK_DIR)/selftest/topmetal2
+
+# Stepping B: 60 ps of hold uncertainty and 0.8 ns transitions, by ECO on stepping A's final database
+# The ECO runs in A's folder and saves its stage as b/eco, so that B's final stage and views run in b/ as A's do.
+B_DIR := $(BUILD_DIR)/b
+B_SDC := constraints/stepping_b.sdc
+
+.PHONY: eco-b views-b signoff-b eco-changes eco-changes-selftest
+
+eco-b: $(B_DIR)/final.gds
+
+$(B_DIR)/eco.inputs: FORCE
+	@$(STAMP) $@ $(BUILD_DIR)/final.odb flow/eco.tcl flow/eco_report.tcl flow/eco_extract.tcl $(SETTINGS) $(CONSTRAINTS) $(B_SDC)
+
+$(B_DIR)/eco.inputs: $(BUILD_DIR)/final.odb
+
+$(B_DIR)/eco.odb: $(B_DIR)/eco.inputs
+	ECO_INPUT=final ECO_STAGE=b/eco ECO_SDC="constraints/mta_flow.sdc $(B_SDC)" \
+		$(call openroad,flow/eco.tcl,$(B_DIR)/eco.log)
+	@grep -E "^eco:" $(B_DIR)/eco.log
+
+$(B_DIR)/final.inputs: FORCE
+	@$(STAMP) $@ $(B_DIR)/eco.odb flow/final.tcl $(SETTINGS) $(CONSTRAINTS)
+
+$(B_DIR)/final.inputs: $(B_DIR)/eco.odb
+
+$(B_DIR)/final.odb: $(B_DIR)/final.inputs
+	BUILD_DIR=$(B_DIR) FINAL_INPUT=eco $(call openroad,flow/final.tcl,$(B_DIR)/final.log)
+	@grep -E "corner worst|^tns" $(B_DIR)/final.log
+
+$(B_DIR)/final.gds: $(B_DIR)/final.odb flow/gds_check.py
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+		--output $(B_DIR)/klayout.lyt --lef-files $$(cat $(B_DIR)/lef_files.txt) \
+		--reference-dir $(B_DIR) --map-files $(PLATFORM_DIR)/sg13g2.map > $(B_DIR)/gds.log 2>&1
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(BLOCK) -rd in_def=$(B_DIR)/final.def -rd in_files="$$(cat $(B_DIR)/gds_files.txt)" \
+		-rd seal_file= -rd out_file=$(B_DIR)/final.partial.gds -rd tech_file=$(B_DIR)/klayout.lyt -rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py >> $(B_DIR)/gds.log 2>&1 || (tail -20 $(B_DIR)/gds.log; exit 1)
+	klayout -zz -rd gds=$(B_DIR)/final.partial.gds -r flow/gds_check.py > $(B_DIR)/gds_check.log 2>&1 \
+		|| (cat $(B_DIR)/gds_check.log; exit 1)
+	@tail -1 $(B_DIR)/gds_check.log
+	mv $(B_DIR)/final.partial.gds $@
+
+# Hand-off views of stepping B in its own folder, with B's constraints for the flow and each mode
+views-b: $(B_DIR)/handoff/mta.lef
+
+$(B_DIR)/views.inputs: FORCE
+	@$(STAMP) $@ $(B_DIR)/final.odb $(B_DIR)/final.gds flow/views.tcl scripts/write_mode_sdc.tcl $(SETTINGS) $(CONSTRAINTS) $(B_SDC)
+
+$(B_DIR)/views.inputs: $(B_DIR)/final.gds
+
+$(B_DIR)/handoff/mta.lef: $(B_DIR)/views.inputs
+	@mkdir -p $(B_DIR)/handoff
+	for corner in $(VIEW_CORNERS); do \
+		BUILD_DIR=$(B_DIR) CORNERS=$$corner $(OPENROAD) flow/views.tcl > $(B_DIR)/views_$$corner.log 2>&1 \
+			|| { tail -20 $(B_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	for mode in flow func shift; do \
+		BUILD_DIR=$(B_DIR) MODE_SDC="constraints/mta_$$mode.sdc $(B_SDC)" MODE_SDC_OUT=$(B_DIR)/handoff/mta_$$mode.sdc \
+			$(OPENROAD) scripts/write_mode_sdc.tcl > $(B_DIR)/views_sdc_$$mode.log 2>&1 \
+			|| { tail -20 $(B_DIR)/views_sdc_$$mode.log; exit 1; }; \
+	done
+	mv $(B_DIR)/handoff/mta_flow.sdc $(B_DIR)/handoff/mta.sdc
+	cp $(B_DIR)/final.gds $(B_DIR)/final.v $(B_DIR)/handoff/
+	@ls $(B_DIR)/handoff
+
+# Sign-off of stepping B: the signoff command and the own checks on B's layout
+# Reset from an unknown start runs on the RTL, which B shares with A, and is repeated here so that B's list is whole.
+signoff-b: views-b
+	@failed=""; \
+	signoff run signoff/mta_b.toml -D flow=$(BUILD_DIR) || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory eco-changes || failed="$$failed eco-changes"; \
+	$(MAKE) --no-print-directory hold-share HOLD_DB=$(B_DIR)/final.odb || failed="$$failed hold-share"; \
+	$(MAKE) --no-print-directory scan-flush SCAN_DB=$(B_DIR)/final.odb CHECK_DIR=$(CHECK_DIR)/b || failed="$$failed scan-flush"; \
+	$(MAKE) --no-print-directory reset-x CHECK_DIR=$(CHECK_DIR)/b || failed="$$failed reset-x"; \
+	$(MAKE) --no-print-directory topmetal2 GDS=$(B_DIR)/final.gds || failed="$$failed topmetal2"; \
+	if [ -n "$$failed" ]; then echo "stepping B sign-off failed:$$failed"; exit 1; fi; \
+	echo "stepping B sign-off: no check failed, see the signoff verdict above"
+
+# Flops and SRAMs in place, and instances touched by the ECO within 5% of stepping A's
+eco-changes:
+	STEPPING_A_DB=$(BUILD_DIR)/final.odb STEPPING_B_DB=$(B_DIR)/final.odb \
+		openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/eco_changes.tcl
+
+eco-changes-selftest: $(BUILD_DIR)/final.odb
+	THREADS=$(CHECK_THREADS) scripts/eco_changes_selftest.sh $(BUILD_DIR)/final.odb $(CHECK_DIR)/selftest/eco_changes
+
+# Stepping B preview on stepping A's final database, for the run records
+# Pins over 0.8 ns at the slow corner and hold endpoints that 60 ps of uncertainty breaks at the fast corner.
+stepping-b-preview: $(BUILD_DIR)/final.odb
+	for corner in slow fast; do \
+		CORNERS=$$corner PREVIEW_DB=$(BUILD_DIR)/final.odb openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit \
+			scripts/stepping_b_preview.tcl > $(BUILD_DIR)/preview_$$corner.log 2>&1 || { tail -20 $(BUILD_DIR)/preview_$$corner.log; exit 1; }; \
+	done
+	@grep -h PREVIEW $(BUILD_DIR)/preview_slow.log $(BUILD_DIR)/preview_fast.log
 
 # Cell count per unit, for the size records
 unit-cells: $(BUILD_DIR)/unit_cells.txt

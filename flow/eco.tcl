@@ -1,45 +1,77 @@
-# Timing repair on the routed database of mta
-# Parasitics are extracted from the routed wires at both corners, slew,
-# capacitance, setup and hold are repaired, the new and resized cells are
-# legalized around the others, and the design is routed again in detail
-# along the updated global routes.
+# Post-route timing repair of mta
+
+# Load the typical corner in this stage only
+# The SRAM address pins have their tightest transition limits at the typical and fast corners.
+# The stages before routing keep to slow and fast, where their repair was tuned.
+set ::env(CORNERS) {slow typ fast}
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/eco_report.tcl
 set ::clock_tree_built 1
-load_stage routed
-set block [ord::get_db_block]
+set started [clock seconds]
+
+# Choose input, constraints and output
+set input_stage [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "routed"}]
+set output_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "eco"}]
+set eco_sdc $flow_sdc
+if {[info exists ::env(ECO_SDC)] && [string trim $::env(ECO_SDC)] ne ""} { set eco_sdc $::env(ECO_SDC) }
+puts "eco: $input_stage to $output_stage with [join $eco_sdc {, }]"
+
+# Load the routed database
+read_db $build/$input_stage.odb
+foreach file $eco_sdc { read_sdc $file }
+set_layers
 set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+if {![grt::have_routes]} { error "$input_stage holds no global routes" }
 
-# Extract parasitics at both corners
-# The extraction rules are nominal; the slow corner takes their capacitance
-# times 1.12 and the fast corner times 0.88, as sign-off does.
-proc extract_corners {} {
-  global extraction_rules build
-  extract_parasitics -ext_model_file $extraction_rules
-  adjust_rc -cc_factor 1.12 -gndc_factor 1.12
-  write_spef $build/eco_slow.spef
-  adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
-  write_spef $build/eco_fast.spef
-  read_spef -corner slow $build/eco_slow.spef
-  read_spef -corner fast $build/eco_fast.spef
+# Keep every flop as it is
+# A later stepping may move no flop, and a resized flop can move in legalization.
+set_dont_touch [all_registers]
+
+# Extract parasitics as sign-off does, in a session of its own
+# Extraction rewrites the wires in tree order and drops the router's patches, after which the router
+# reads the saved wires back with diagonal steps (DRT-1010) and misses hundreds of thousands of shapes.
+proc extract_corners {stage} {
+  global build output_stage threads
+  set prefix $build/${output_stage}_$stage
+  exec env EXTRACT_DB=$build/$stage.odb EXTRACT_PREFIX=$prefix \
+    openroad -no_init -no_splash -threads $threads -exit $::env(FLOW_DIR)/eco_extract.tcl > $prefix.extract.log 2>@1
+  foreach corner {typ slow fast} { read_spef -corner $corner ${prefix}_$corner.spef }
 }
-define_process_corner -ext_model_index 0 nominal
-extract_corners
-puts "before the repair:"
-report_slack
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/eco_electrical_before.rpt
+extract_corners $input_stage
+eco_report "before repair" $build/${output_stage}_before
+eco_elapsed "extraction"
 
-# Record each cell's master
+# Record cells and nets
 set masters [dict create]
-foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+set places [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+}
+set signatures [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set signatures [$net getName] [net_signature $net]
+}
 
-# Repair on the extracted parasitics
+# Repair transition and capacitance at all corners
+# The margins leave room for the rerouted nets, which the repair sees without wires.
 remove_fillers
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -verbose
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+repair_design -slew_margin 10 -cap_margin 10
+eco_elapsed "transition repair"
 
-# Legalize only the new and resized cells
+# Repair setup at the slow corner, then hold
+repair_timing -setup -setup_margin 0.03 -skip_last_gasp -verbose
+eco_elapsed "setup repair"
+repair_timing -hold -hold_margin 0.03 -max_buffer_percent $hold_buffer_percent -verbose
+eco_elapsed "hold repair"
+
+# Repair transition again behind the hold buffers
+repair_design -slew_margin 10 -cap_margin 10
+
+# Legalize new and resized cells around the others
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -52,30 +84,31 @@ detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
-# Fill the rows before routing, so the router sees the fill
+# Take the wires off nets whose pins changed or moved
+set changed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {[dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  incr changed
+}
+puts "eco: $changed nets to route again"
+global_route -end_incremental -congestion_report_file $build/${output_stage}_congestion.rpt
+eco_elapsed "legalization and global routing"
+
+# Fill, then route in detail
 filler_placement $filler_cells
 check_placement -verbose
 global_connect
-
-# Take the wires off every signal net and route them again along the updated guides
-# Routing only the changed nets failed: the router read saved wires at off-grid pins back with a diagonal
-# step (DRT-1010), and with the other wires loaded it redid track assignment for every net.
-global_route -end_incremental -congestion_report_file $build/congestion_eco.rpt
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  odb::dbWire_destroy $wire
-  incr rerouted
-}
-puts "nets to route again: $rerouted"
-
-# Route, repair antennas, and fill
-set route_arguments [list -output_drc $build/eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1]
+set route_arguments [list -output_drc $build/${output_stage}_drc.rpt -droute_end_iter $route_end_iteration -verbose 1]
 detailed_route {*}$route_arguments
+eco_elapsed "detailed routing"
+
+# Repair antennas on the new routes
 set round 0
-while {[check_antennas -report_file $build/antennas_eco.rpt] && $round < $antenna_iterations} {
+while {[check_antennas -report_file $build/${output_stage}_antennas.rpt] && $round < $antenna_iterations} {
   remove_fillers
   repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
   filler_placement $filler_cells
@@ -84,15 +117,18 @@ while {[check_antennas -report_file $build/antennas_eco.rpt] && $round < $antenn
   detailed_route {*}$route_arguments
   incr round
 }
-puts "antenna rounds after the repair: $round"
-puts "detailed route violations: [detailed_route_num_drvs]"
-puts "antenna nets left: [check_antennas -report_file $build/antennas_eco.rpt]"
+puts "eco: antenna rounds $round"
+puts "eco: detailed route violations [detailed_route_num_drvs]"
+puts "eco: antenna nets left [check_antennas -report_file $build/${output_stage}_antennas.rpt]"
 if {![design_is_routed]} { error "the design has unrouted nets" }
+eco_elapsed "antenna repair"
 
-# Report the repaired timing on parasitics extracted again
-extract_corners
-puts "after the repair:"
-report_slack
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+# List touched cells
+eco_touched $build/${output_stage}_instances.txt
+
+# Save the stage, then report timing on fresh extraction
 report_design_area
-save_stage eco
+save_stage $output_stage
+extract_corners $output_stage
+eco_report "after repair" $build/${output_stage}_after
+eco_elapsed "stage"

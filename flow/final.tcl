@@ -1,7 +1,7 @@
 # Final database, netlist and DEF of mta
 source $::env(FLOW_DIR)/setup.tcl
 set ::clock_tree_built 1
-load_stage routed
+load_stage [expr {[info exists ::env(FINAL_INPUT)] ? $::env(FINAL_INPUT) : "routed"}]
 
 # Connect supplies of the cells added since the grid
 global_connect
