@@ -47,6 +47,44 @@ the PDU inputs may arrive up to 2.9 ns after the clock edge, and the event
 outputs must be captured 3.3 ns before it. Drive every input with at least the
 strength of ``sg13g2_buf_2``, and keep each output's load near 10 fF.
 
+The top's clock tree must allow for the block's insertion delay. In run 12 the
+``clk_core`` registers at the block's ports see the clock a mean 3.23 ns after
+the ``clk_core`` pin at the slow corner and 2.09 ns at the typical corner.
+
+Steppings
+---------
+
+Two steppings share one RTL and one floorplan. They differ only in their
+margins, and stepping B is made from stepping A's routed database by an ECO
+that keeps the clock tree, the SRAMs and every flop in place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stepping
+     - Hold uncertainty
+     - Max transition
+     - Views
+     - Status
+   * - A
+     - 40 ps
+     - 1.2 ns
+     - ``build/flow/handoff`` (``make views``)
+     - Routed and run through the whole sign-off (run 12). Not signed off:
+       setup -1.125 ns, hold -0.129 ns, 539 pins over 1.2 ns, clock pin slew
+       and port skew miss
+   * - B
+     - 60 ps
+     - 0.8 ns
+     - ``build/flow/b/handoff`` (``make views-b``)
+     - ECO stage, constraints and checks written; not yet built from a routed
+       database of this design. On run 12, 2,066 pins are over 0.8 ns and
+       112 endpoints would miss hold with 60 ps, about 0.9% of the instances
+       to touch
+
+Each stepping's SDC is in its views folder. Stepping B's adds
+``constraints/stepping_b.sdc`` to stepping A's constraints.
+
 Power
 -----
 

@@ -10,60 +10,67 @@ valid/ready link. The block is one flat level in IHP SG13G2 at 120 MHz with 14
 SRAM macros. Stepping A is implemented first; stepping B will tighten hold and
 transition margins by an ECO on stepping A's routed database.
 
-![Cells by unit after routing, run 08](runs/08-final-units.png)
+![Routed layout, run 12](runs/12-routed.png)
 
 The L-shaped outline leaves the northeast notch to the host-interface
-neighbor. The boxes are the SRAMs: timing banks along the south, route banks
-in the west column, the map column in the middle and the event banks at the
-southeast. Cells are coloured by unit: CAN receivers (blue) in the west strip
-beside their pins, the correlator (brown), the timing unit (purple), the map
-(red) and the event buffer (pink).
+neighbor. The boxes are the SRAMs, arranged along the event pipeline: CAN
+receivers in the west strip beside their pins, the map column and beside it
+the correlator between its two route banks at the notch, the three timing
+stacks along the south with the arrival stack nearest the correlator, and the
+event banks at the southeast under the event pins. `runs/12-final-units.png`
+colours the cells by unit.
 
 ## Status
 
-Stepping A is routed with a GDS from committed files (run 08: flow of commit
-a4aba30, RTL of f1f4d85, which is frozen), and the whole sign-off has been run
-on it. It is not signed off: `SIGNOFF FAIL` with 25 checks passed, and setup,
-hold, transition, clock slew and port skew still miss, as the table and
-`signoff/pending` list. Function (bench, gate-level simulation of both
-netlists, coverage), equivalence, RTL comparison, crossings, placement,
-routing, antennas, DRC, LVS, power and IR pass. The project's own checks pass
-on the final layout: scan flush through all 16 chains on the final netlist,
-reset from an unknown start, hold-buffer share and no TopMetal2 shape. The
-figures below come from the sign-off command on run 08 unless another source
-is named.
+Stepping A is routed with a GDS from committed files (run 12: flow of commit
+788efb1, RTL of e8b7046), and the whole sign-off command has been run on it.
+It is not signed off: setup, hold, transition, clock pin slew and port skew
+still miss, as the table and `signoff/pending` list. Function (bench, gate-level
+simulation, coverage, mutants), equivalence, crossings, placement, routing,
+antennas, IR, power and LVS pass. Stepping B's ECO, configuration and checks
+exist (`make eco-b`, `signoff/mta_b.toml`), but stepping B has not been signed
+off. The figures below come from the sign-off command on run 12 unless another
+source is named.
 
-Run 09 added margins to the timing repair on the global routes and smaller
-clock clusters. Its margins cut the setup miss to -0.667 ns (10.1 ns in all),
-fast hold to -0.085 ns and the transition misses by half, but its clock came 1
-ns later and the shift-mode reset paths missed, so run 08 stays the reference.
-The flow at the head of the repository keeps run 09's margins with run 08's
-60 um clusters, and has not been run yet.
+Run 12 brought the data-flow floorplan, shallower arithmetic in the time base,
+the correlator and the CAN bit timing, and clock trees with their own trunk.
+Its global routes met setup (+0.043 ns) and hold nearly (-0.034 ns), and its
+transition and clock-slew misses fell to about two thirds and a tenth of run
+08's, but extraction read setup 1.17 ns worse than the global routes: the flow
+estimated Metal5 at half its extracted capacitance and vias at a tenth of their
+resistance. The flow at the head of the repository estimates both from
+extraction; run 13 tries it.
 
 | Target (specification) | Required | Measured | Source |
 |---|---|---|---|
-| `clk_core` setup at the slow corner | 8.333 ns, slack >= 0 | -0.851 ns, 112 of 20,822 endpoints, TNS -41.3 ns | run 08 |
-| Hold, 40 ps uncertainty | slack >= 0 | -0.181 ns fast (90 endpoints), -0.092 ns slow | run 08 |
+| `clk_core` setup at the slow corner | 8.333 ns, slack >= 0 | -1.125 ns, 207 of 21,330 endpoints, TNS -87.6 ns | run 12 |
+| Hold, 40 ps uncertainty | slack >= 0 | -0.129 ns fast (57 endpoints), -0.120 ns typical, -0.073 ns slow | run 12 |
 | Throughput | >= 875 events per 1000 cycles | 875 | bench run `workload` |
-| Max transition | 1.2 ns | 737 pins over at the slow corner, worst 2.09 ns; SRAM address pins over their own limits at the typical and fast corners | run 08 |
-| Clock pin slew at the typical corner | 150 ps | 572 ps worst, 403 of 9,949 pins over | run 08 |
-| Skew at port registers | 0.5 ns from the mean | 0.585 ns, 2 of 300 registers over | run 08 |
-| Hold buffers | < 10% of cell area | 1.85% routed (1,439 cells) | run 08, `make hold-share` |
-| No TopMetal2 shape | none | none, widest TopMetal1 shape 2.2 um | run 08, `make topmetal2` |
-| Starting utilization on the L | 53% | 52.99% | run 08 |
-| Static IR drop | <= 3% per rail | 0.15% (1.8 mV), fed only where assumed chip TopMetal2 straps cross the block's straps | run 08 |
-| Size | about 32,000 cells, 14 SRAMs | 50,951 logic cells (106,130 out of synthesis with its buffers), 14 SRAMs | run 08 |
+| Max transition | 1.2 ns | 539 pins over at the slow corner (worst 2.00 ns), 2 at typical | run 12 |
+| Capacitance | Liberty's limits | no pin over | run 12 |
+| Clock pin slew at the typical corner | 150 ps | 385 ps worst, 28 of 10,143 pins over | run 12 |
+| Skew at port registers | 0.5 ns from the mean | 0.721 ns at slow, 73 of 300 registers over | run 12 |
+| Hold buffers | < 10% of cell area | 2.07% after the clock trees (1,666 cells) | run 12, `cts.log` |
+| No TopMetal2 shape | none | none | run 08, `make topmetal2` (not run on run 12) |
+| Starting utilization on the L | 53% | 53.17% | run 12 |
+| Outline | 6.57 to 6.64 mm2 | 3879.36 x 1710 um L, 6.63 mm2 bounding box | run 12 |
+| Static IR drop | <= 3% per rail | passes, fed only where assumed chip TopMetal2 straps cross the block's straps | run 12 |
+| Size | about 32,000 cells, 14 SRAMs | 105,899 cells out of synthesis with ABC's buffers, about 51,000 logic cells after repair; 14 SRAMs | run 12 |
 | Correlator depth | 16 to 28 | 16 | run 02 |
-| Bench coverage | 90% of lines and branches | 99.2% of lines, 98.6% of branches, in CI | run 08 |
-| Mutants | 26 of 30, 14 of 20 in control logic | 25 of 30 (listed in `signoff/pending`), 17 of 20 | run 08 |
+| Bench coverage | 90% of lines and branches | 99.25% of lines, 98.64% of branches | run 12 |
+| Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 18 of 20 | run 12 |
+| Stepping B, pins over 0.8 ns and hold at 60 ps | preview | 2,066 pins (538 drivers), 112 endpoints; about 0.9% of instances to touch | run 12, `make stepping-b-preview` |
 
 ## RTL freeze
 
-The RTL is frozen as it stands at commit f1f4d85, with a correlator depth of 16
-and 50,951 logic cells (106,130 out of synthesis before its buffers are
-removed). The tag `rtl-freeze-a` marks the commit that declares the freeze. A
-later RTL change needs a reason from a report, a review or a failing test,
-named in its commit.
+The RTL is frozen as it stands at commit e8b7046, with a correlator depth of 16.
+The tag `rtl-freeze-a` marks it. Four changes followed the first freeze
+(f1f4d85), each named with its reason in its commit: the time base gives each
+consumer group a registered copy of the count (run 08's worst path), the CAN
+receivers hard-synchronize at the FDF-to-res edge as ISO 11898-1 asks, and
+the correlator's latency saturation and the CAN bit timing lose their long
+carries (the deepest paths of the synthesized netlist). A later RTL change
+needs a reason from a report, a review or a failing test, named in its commit.
 
 ## Using the repository
 
@@ -77,10 +84,12 @@ in `$PDK_ROOT`, and the `signoff` command, which is the project's sign-off.
 | `make place` | Synthesis, floorplan, scan replacement, power grid, global placement and scan stitching into `build/flow` |
 | `make ci-flow` | `make place` plus the CI checks, the floorplan check and the layout picture |
 | `make cts`, `make route`, `make final` | Clock trees with timing repair, global and detailed routing, and the final database, netlist, DEF, GDS, layout picture and unit map |
-| `make eco` | Timing repair on the routed database with extracted parasitics, then detailed routing again; outside the chain to `make final` |
+| `make eco` | Timing repair on a routed database with extracted parasitics at three corners, rerouting only the nets it changed; stepping B runs it, stepping A's chain does not yet |
 | `make power-sources` | Writes the IR feed points of `signoff/mta.power.toml` from the final database |
 | `make views` | Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
-| `make signoff` | Rebuilds to the GDS and the views, writes the IR feed points, runs `signoff run signoff/mta.toml` and the project's own checks (scan flush through every chain on the final netlist, reset from an unknown start, hold-buffer share, no TopMetal2 shape) |
+| `make signoff` | Rebuilds to the GDS and the views, writes the IR feed points, runs `signoff run signoff/mta.toml` and the project's own checks (scan flush through every chain on the final netlist, reset from an unknown start, hold-buffer share, no TopMetal2 shape), then the same for stepping B (`make signoff-b`) |
+| `make eco-b`, `make views-b`, `make signoff-b` | Stepping B: the repair stage with `constraints/stepping_b.sdc` on stepping A's final database into `build/flow/b`, its views, and `signoff run signoff/mta_b.toml` with the own checks on its layout, including `make eco-changes` (no flop or SRAM moved, touched instances within 5%) |
+| `make stepping-b-preview` | Pins over 0.8 ns and hold endpoints that 60 ps of uncertainty breaks, on stepping A's final database |
 | `make signoff-selftest` | Shows each of the project's own checks failing on a bad input |
 | `make unit-cells` | Cell count of each unit |
 | `signoff run signoff/mta.toml` | The whole sign-off |
@@ -98,47 +107,45 @@ inputs changes.
 
 ## Open items
 
-- Routed timing of run 08 (run 09 in brackets): setup misses by 0.85 ns
-  (0.67 ns) on the correlator's table and the core station's CAN read
-  (threshold and lost-route registers fed from the time base), hold by 0.18 ns
-  (0.085 ns) at the route banks' pins at the fast corner, and 737 (340) pins
-  break the 1.2 ns transition limit at the slow corner. The flow repairs at
-  the slow and fast corners only, so the SRAM pins' tighter limits at the
-  typical corner are not seen by it. In run 09 the shift mode's reset paths
-  from `rst_core_n` also miss setup by 0.80 ns and recovery by 0.24 ns.
-- Clock trees: 3.2 to 3.8 ns of latency at the slow corner, with about 115
-  delay buffers that balance the registers against the trees below the clock
-  gates. Clock pin slew reaches 572 ps at the typical corner against 150 ps,
-  at the correlator table's leaves, whose registers are spread bit by bit
-  across the table.
-- The ECO stage (`make eco`) is kept out of the chain to the final database:
-  on run 05's database its detailed routing stopped with DRT-1010, in trials
-  that already routed signals from Metal2 while that database was routed from
-  Metal1.
-- The correlator's table sits north-east of the map column, away from its
-  route banks in the west column; seeding it between the banks did not hold
-  (run 07).
-- Mutants: 25 of 30 over all modules against a bar of 26. The five survivors
-  and why no short run reaches them are listed in `signoff/pending`. Of the 20
-  control mutants 17 are caught (bar 14). The new survivor in this draw keeps
-  a CAN receiver's FD flag from being cleared at the start of a frame
-  (`can_frame_decoder`). It is equal by the RTL's structure: every state that
-  reads the flag comes after the FDF bit, which sets it in every frame, so no
-  bench run can tell the two apart.
+- Routed timing of run 12: setup misses by 1.125 ns (207 endpoints), mostly
+  where drivers sized on the global routes meet 300 to 400 fF of Metal5, and
+  where two trunk taps reach launch and capture registers 0.6 ns apart. Hold
+  misses by 0.129 ns at the fast corner, at the route banks' data pins. 539
+  pins break the 1.2 ns transition limit at the slow corner.
+- The flow's wire estimate read Metal5 at half its extracted capacitance and
+  vias at 2 ohm against 20. The head of the repository corrects both for
+  placement and global routing (commit 2e94a7c); run 13 tries it.
+- Clock trees: 385 ps of clock pin slew at the typical corner on 28 pins
+  against 150 ps, and 0.721 ns of port skew against 0.5 ns at the slow
+  corner, because the trunk taps differ by up to 0.6 ns once extracted. At
+  placement the same tree met both.
+- The post-route repair stage (`make eco`) is not in stepping A's chain. On
+  run 08's database it met hold at every corner and routed clean with 0.78%
+  of the instances touched, but setup fell from -0.851 to -1.338 ns, because
+  the repair sees the nets that it adds without wires, and extracted and
+  estimated parasitics cannot be mixed in one session (EST-0104). Its slack
+  has not been compared with sign-off's after a repair.
+- Stepping B has not been built from a routed database of this design: its
+  trial on run 08's database did not converge in detailed routing with an
+  earlier version of the stage, and on run 12 it has not finished. Its
+  own checks passed on a stand-in database, and `signoff/mta_b.toml`
+  validates.
+- Mutants: 26 of 30 over all modules (bar 26) and 18 of 20 in control logic.
+  The four survivors over all modules need a 2^34-cycle timestamp, a jitter
+  deviation of 2 to 4 million cycles (about 26 ms of simulation, past the
+  bench's 40 s), differ only in the first clock of a reset, or are equal by
+  the RTL's structure (the RTR state's count). The control survivors are an
+  idle read of a route bank and a register cleared at the first reset edge
+  anyway.
 - `make signoff` has not been run as one command from a clean checkout. Its
-  parts were run on run 08: the flow to the GDS, `make views`, the whole
-  sign-off command, and the scan flush, reset, hold-share and TopMetal2
-  checks.
-- The CAN receivers take a resynchronization at the edge between FDF and res,
-  where ISO 11898-1 asks for a hard synchronization. The specification states
-  the resynchronization, and the two agree whenever the transmitter's phase
-  error is within SJW.
+  parts were run: the flow to the GDS and the whole sign-off command on run
+  12, `make views` and the own checks on run 08.
 - In RTL simulation from a random start in which the core logic reset starts
   low and never falls, Verilator never applies the asynchronous clear of the
   correlator table's valid bits, because their clock is gated during reset;
   13 of 300 such random starts then read a nonzero table occupancy. Hardware
   and the gate-level models clear on the reset level, and the sign-off runs
   from random starts are gate-level only.
-- The block is 30 to 50% larger than the planned 32,000 cells at the smallest
-  accepted correlator depth.
+- The block is about 50,000 logic cells at the smallest accepted correlator
+  depth, against the 32,000 planned; the plan gives the reasons by unit.
 - CI takes about 20 minutes in a fresh clone (measured for commit a4aba30).
