@@ -109,3 +109,21 @@ the 1.788 mm2 of macros.
      - 0
      - not routed
      - 1.269 after the clock trees
+   * - 11
+     - 9994e41 and d8a6e4a (time base copies, hard synchronization)
+     - Global route, stopped during hold repair once run 12 started
+     - -0.047 (global routes, setup repaired)
+     - not recorded
+     - not recorded
+     - 0
+     - not routed
+     - not recorded
+   * - `12 <12-routed-signoff.rst>`_
+     - e8b7046, depth 16 (frozen)
+     - Routed, GDS, whole sign-off
+     - -1.125 (sign-off)
+     - -87.6
+     - -0.129
+     - 0
+     - see the record
+     - 1.315 after the clock trees
