@@ -24,9 +24,6 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 if {![grt::have_routes]} { error "$input_stage holds no global routes" }
 
-# Keep every flop as it is
-# A later stepping may move no flop, and a resized flop can move in legalization.
-set_dont_touch [all_registers]
 
 # Extract parasitics as sign-off does, in a session of its own
 # Extraction rewrites the wires in tree order and drops the router's patches, after which the router
@@ -70,6 +67,20 @@ eco_elapsed "hold repair"
 
 # Repair transition again behind the hold buffers
 repair_design -slew_margin 10 -cap_margin 10
+
+# Put back every flop that the repair resized
+# A later stepping may move no flop, and a resized flop can move in legalization. Marking the flops
+# dont_touch instead stops the repair at the first buffer before a flop's pin (RSZ-3006).
+set restored 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} continue
+  set master [$inst getMaster]
+  if {[$master getName] eq [dict get $masters $name] || ![$master isSequential]} continue
+  $inst swapMaster [[ord::get_db] findMaster [dict get $masters $name]]
+  incr restored
+}
+puts "eco: flops put back to their own size: $restored"
 
 # Legalize new and resized cells around the others
 set locked {}
