@@ -87,10 +87,13 @@ Sign-off
      - port skew 1.445 ns over 5,364 registers and removal -0.093 ns, from
        the constraints of 8b71a06; met with those of 795c928
 
-Function, equivalence and layout pass: bench (16 items, 12 runs), gate-level
-simulation (24 items), coverage, mutants (26 of 30, 18 of 20 in control
-logic), size, structure, equiv, crossings, placement, macros, grid, routing,
-antenna, power, IR and LVS.
+The verdict is ``SIGNOFF FAIL`` with 26 checks passed: bench (16 items, 12
+runs), gate-level simulation (24 items), coverage, mutants (26 of 30, 18 of
+20 in control logic), size, structure, equiv, rtl, crossings, placement,
+macros, grid, routing, antenna, power (125 mW, 65 mW of it in the clock), IR
+(0.19%, 2.3 mV), DRC (the kit's deck, no violation) and LVS, with the sign-off
+rules and limits. Slack and electrical fail and clocks is open. The block has
+50,973 logic cells.
 
 The worst setup path runs from ``u_route_table.pointer[0]`` to
 ``lost_record[39]``. It is not deep (14 gates and 7 buffers), but three of its drivers are

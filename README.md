@@ -26,8 +26,9 @@ Stepping A is routed with a GDS from committed files (run 12: flow of commit
 788efb1, RTL of e8b7046), and the whole sign-off command has been run on it.
 It is not signed off: setup, hold, transition, clock pin slew and port skew
 still miss, as the table and `signoff/pending` list. Function (bench, gate-level
-simulation, coverage, mutants), equivalence, crossings, placement, routing,
-antennas, IR, power and LVS pass. Stepping B's ECO, configuration and checks
+simulation, coverage, mutants), equivalence, RTL comparison, crossings,
+placement, routing, antennas, IR, power, DRC and LVS pass: `SIGNOFF FAIL` with
+26 checks passed. Stepping B's ECO, configuration and checks
 exist (`make eco-b`, `signoff/mta_b.toml`), but stepping B has not been signed
 off. The figures below come from the sign-off command on run 12 unless another
 source is named.
@@ -54,8 +55,9 @@ extraction; run 13 tries it.
 | No TopMetal2 shape | none | none | run 08, `make topmetal2` (not run on run 12) |
 | Starting utilization on the L | 53% | 53.17% | run 12 |
 | Outline | 6.57 to 6.64 mm2 | 3879.36 x 1710 um L, 6.63 mm2 bounding box | run 12 |
-| Static IR drop | <= 3% per rail | passes, fed only where assumed chip TopMetal2 straps cross the block's straps | run 12 |
-| Size | about 32,000 cells, 14 SRAMs | 105,899 cells out of synthesis with ABC's buffers, about 51,000 logic cells after repair; 14 SRAMs | run 12 |
+| Static IR drop | <= 3% per rail | 0.19% (2.3 mV), fed only where assumed chip TopMetal2 straps cross the block's straps | run 12 |
+| Power (workload, slow corner) | reported | 125 mW, 65 mW of it in the clock | run 12 |
+| Size | about 32,000 cells, 14 SRAMs | 50,973 logic cells (105,885 out of synthesis with ABC's buffers); 14 SRAMs | run 12 |
 | Correlator depth | 16 to 28 | 16 | run 02 |
 | Bench coverage | 90% of lines and branches | 99.25% of lines, 98.64% of branches | run 12 |
 | Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 18 of 20 | run 12 |
