@@ -30,7 +30,7 @@ if {![grt::have_routes]} { error "$input_stage holds no global routes" }
 # reads the saved wires back with diagonal steps (DRT-1010) and misses hundreds of thousands of shapes.
 proc extract_corners {stage} {
   global build output_stage threads
-  set prefix $build/${output_stage}_$stage
+  set prefix $build/${output_stage}_[file tail $stage]
   exec env EXTRACT_DB=$build/$stage.odb EXTRACT_PREFIX=$prefix \
     openroad -no_init -no_splash -threads $threads -exit $::env(FLOW_DIR)/eco_extract.tcl > $prefix.extract.log 2>@1
   foreach corner {typ slow fast} { read_spef -corner $corner ${prefix}_$corner.spef }
