@@ -127,3 +127,12 @@ the 1.788 mm2 of macros.
      - 0
      - see the record
      - 1.315 after the clock trees
+   * - `13 <13-calibrated-parasitics.rst>`_
+     - e8b7046, depth 16 (frozen)
+     - Routed, GDS, sign-off of timing and layout; stepping B on run 12
+     - -0.193 (sign-off)
+     - -0.44
+     - -0.443
+     - 0
+     - not run (routing check passed)
+     - 1.313 after the clock trees
