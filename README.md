@@ -22,46 +22,57 @@ colours the cells by unit.
 
 ## Status
 
-Stepping A is routed with a GDS from committed files (run 12: flow of commit
-788efb1, RTL of e8b7046), and the whole sign-off command has been run on it.
-It is not signed off: setup, hold, transition, clock pin slew and port skew
-still miss, as the table and `signoff/pending` list. Function (bench, gate-level
-simulation, coverage, mutants), equivalence, RTL comparison, crossings,
-placement, routing, antennas, IR, power, DRC and LVS pass: `SIGNOFF FAIL` with
-26 checks passed. Stepping B's ECO, configuration and checks
-exist (`make eco-b`, `signoff/mta_b.toml`), but stepping B has not been signed
-off. The figures below come from the sign-off command on run 12 unless another
-source is named.
+Stepping A is routed with a GDS from committed files. Run 13 (flow of commit
+44f795f, RTL of e8b7046) is the flow at the head of the repository but for
+fixes to the repair stage, which stepping A's chain does not use; its timing,
+electrical, clock and layout checks were run. Run 12 (flow of 788efb1, the same
+RTL, the wire estimate before calibration) went through the whole sign-off
+command: `SIGNOFF FAIL` with 26 checks passed, among them bench, gate-level
+simulation, coverage, mutants, equivalence, RTL comparison, crossings,
+placement, routing, antennas, IR, power, DRC and LVS. Stepping A is not signed
+off: setup, hold, transition, clock pin slew and port skew still miss, as the
+table and `signoff/pending` list. Stepping B has been built once from run 12's
+database (`make eco-b`): it met hold with 60 ps at every corner and touched
+1.27% of the instances, but it is not signed off either.
 
 Run 12 brought the data-flow floorplan, shallower arithmetic in the time base,
 the correlator and the CAN bit timing, and clock trees with their own trunk.
-Its global routes met setup (+0.043 ns) and hold nearly (-0.034 ns), and its
-transition and clock-slew misses fell to about two thirds and a tenth of run
-08's, but extraction read setup 1.17 ns worse than the global routes: the flow
-estimated Metal5 at half its extracted capacitance and vias at a tenth of their
-resistance. The flow at the head of the repository estimates both from
-extraction; run 13 tries it.
+Run 13 gave placement and global routing the Metal5 capacitance and via
+resistance that extraction finds, which took the setup miss from -1.125 ns on
+207 endpoints to -0.193 ns on 4 and the transition misses from 539 pins to
+48, but left hold worse at the route banks' pins.
 
 | Target (specification) | Required | Measured | Source |
 |---|---|---|---|
-| `clk_core` setup at the slow corner | 8.333 ns, slack >= 0 | -1.125 ns, 207 of 21,330 endpoints, TNS -87.6 ns | run 12 |
-| Hold, 40 ps uncertainty | slack >= 0 | -0.129 ns fast (57 endpoints), -0.120 ns typical, -0.073 ns slow | run 12 |
+| `clk_core` setup at the slow corner | 8.333 ns, slack >= 0 | -0.193 ns, 4 of 21,327 endpoints, TNS -0.44 ns | run 13 |
+| Hold, 40 ps uncertainty | slack >= 0 | -0.386 ns fast (103 endpoints), -0.429 ns typical, -0.443 ns slow; output hold -0.017 ns (2 ports) | run 13 |
 | Throughput | >= 875 events per 1000 cycles | 875 | bench run `workload` |
-| Max transition | 1.2 ns | 539 pins over at the slow corner (worst 2.00 ns), 2 at typical | run 12 |
-| Capacitance | Liberty's limits | no pin over | run 12 |
-| Clock pin slew at the typical corner | 150 ps | 385 ps worst, 28 of 10,143 pins over | run 12 |
-| Skew at port registers | 0.5 ns from the mean | 0.721 ns at slow, 73 of 300 registers over | run 12 |
-| Hold buffers | < 10% of cell area | 2.07% after the clock trees (1,666 cells) | run 12, `cts.log` |
-| No TopMetal2 shape | none | none | run 08, `make topmetal2` (not run on run 12) |
-| Starting utilization on the L | 53% | 53.17% | run 12 |
+| Max transition | 1.2 ns | 48 pins over at the slow corner (worst 1.47 ns), none at typical | run 13 |
+| Capacitance | Liberty's limits | no pin over | run 13 |
+| Clock pin slew at the typical corner | 150 ps | 212 ps worst, 16 of 10,143 pins over | run 13 |
+| Skew at port registers | 0.5 ns from the mean | 1.049 ns at slow, 78 of 300 registers over | run 13 |
+| Hold buffers | < 10% of cell area | 2.06% after the clock trees | run 13, `cts.log` |
+| No TopMetal2 shape | none | none | run 08, `make topmetal2` (not run on runs 12 and 13) |
+| Starting utilization on the L | 53% | 53.17% | run 13 |
 | Outline | 6.57 to 6.64 mm2 | 3879.36 x 1710 um L, 6.63 mm2 bounding box | run 12 |
 | Static IR drop | <= 3% per rail | 0.19% (2.3 mV), fed only where assumed chip TopMetal2 straps cross the block's straps | run 12 |
 | Power (workload, slow corner) | reported | 125 mW, 65 mW of it in the clock | run 12 |
+| DRC, LVS | clean | clean | run 12 |
 | Size | about 32,000 cells, 14 SRAMs | 50,973 logic cells (105,885 out of synthesis with ABC's buffers); 14 SRAMs | run 12 |
 | Correlator depth | 16 to 28 | 16 | run 02 |
 | Bench coverage | 90% of lines and branches | 99.25% of lines, 98.64% of branches | run 12 |
 | Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 18 of 20 | run 12 |
-| Stepping B, pins over 0.8 ns and hold at 60 ps | preview | 2,066 pins (538 drivers), 112 endpoints; about 0.9% of instances to touch | run 12, `make stepping-b-preview` |
+
+Stepping B (margins 60 ps hold, 0.8 ns transition; `signoff/mta_b.toml`):
+
+| Target | Required | Measured | Source |
+|---|---|---|---|
+| Hold, 60 ps uncertainty | slack >= 0 | met at every corner | stepping B on run 12 |
+| Max transition | 0.8 ns | 1,057 pins over at slow, 281 at typical, 7 at fast | stepping B on run 12 |
+| Setup at the slow corner | slack >= 0 | -1.820 ns, 169 endpoints | stepping B on run 12 |
+| Touched instances | <= 5% | 944 of 74,320 (1.27%), no flop or SRAM moved | `make eco-changes` |
+| Hold buffers | < 10% of cell area | 3.00% | `make hold-share` |
+| Frozen ports, pins, outline, clock tree, logic; equivalence | unchanged, equal | passed | stepping B on run 12 |
 
 ## RTL freeze
 
@@ -109,29 +120,27 @@ inputs changes.
 
 ## Open items
 
-- Routed timing of run 12: setup misses by 1.125 ns (207 endpoints), mostly
-  where drivers sized on the global routes meet 300 to 400 fF of Metal5, and
-  where two trunk taps reach launch and capture registers 0.6 ns apart. Hold
-  misses by 0.129 ns at the fast corner, at the route banks' data pins. 539
-  pins break the 1.2 ns transition limit at the slow corner.
-- The flow's wire estimate read Metal5 at half its extracted capacitance and
-  vias at 2 ohm against 20. The head of the repository corrects both for
-  placement and global routing (commit 2e94a7c); run 13 tries it.
-- Clock trees: 385 ps of clock pin slew at the typical corner on 28 pins
-  against 150 ps, and 0.721 ns of port skew against 0.5 ns at the slow
-  corner, because the trunk taps differ by up to 0.6 ns once extracted. At
+- Routed timing of run 13: setup misses by 0.193 ns on four enables of the
+  correlator table's clock gates. Hold misses by 0.386 to 0.443 ns at the
+  route banks' data and address pins, because the calibrated estimate reads
+  short nets slower than they are and the hold repair before routing adds too
+  little; two event outputs miss output hold by 0.017 ns. 48 pins break the
+  1.2 ns transition limit at the slow corner.
+- Clock trees: 212 ps of clock pin slew at the typical corner on 16 pins
+  against 150 ps, and 1.049 ns of port skew against 0.5 ns at the slow
+  corner, where a few port registers sit on late leaves of the trunk. At
   placement the same tree met both.
 - The post-route repair stage (`make eco`) is not in stepping A's chain. On
   run 08's database it met hold at every corner and routed clean with 0.78%
   of the instances touched, but setup fell from -0.851 to -1.338 ns, because
-  the repair sees the nets that it adds without wires, and extracted and
-  estimated parasitics cannot be mixed in one session (EST-0104). Its slack
-  has not been compared with sign-off's after a repair.
-- Stepping B has not been built from a routed database of this design: its
-  trial on run 08's database did not converge in detailed routing with an
-  earlier version of the stage, and on run 12 it has not finished. Its
-  own checks passed on a stand-in database, and `signoff/mta_b.toml`
-  validates.
+  the repair sees the nets that it adds without wires: extracted and
+  estimated parasitics cannot be mixed in one session (EST-0104), and an
+  estimate from the global routes alone failed on a routed database
+  (RSZ-0074).
+- Stepping B, built once from run 12's database, meets hold with 60 ps and
+  its change budget, but the same repair stage lost 0.7 ns of setup and left
+  1,057 pins over 0.8 ns. Its DRC, LVS, RTL comparison, gate-level
+  simulation, views, scan flush and TopMetal2 check were not run.
 - Mutants: 26 of 30 over all modules (bar 26) and 18 of 20 in control logic.
   The four survivors over all modules need a 2^34-cycle timestamp, a jitter
   deviation of 2 to 4 million cycles (about 26 ms of simulation, past the
@@ -141,7 +150,9 @@ inputs changes.
   anyway.
 - `make signoff` has not been run as one command from a clean checkout. Its
   parts were run: the flow to the GDS and the whole sign-off command on run
-  12, `make views` and the own checks on run 08.
+  12, the timing and layout checks on run 13, stepping B's ECO, final stage,
+  GDS, part of its sign-off, `make eco-changes` and `make hold-share` on run
+  12, and `make views` with the other own checks on run 08.
 - In RTL simulation from a random start in which the core logic reset starts
   low and never falls, Verilator never applies the asynchronous clear of the
   correlator table's valid bits, because their clock is gated during reset;
@@ -150,4 +161,4 @@ inputs changes.
   from random starts are gate-level only.
 - The block is about 50,000 logic cells at the smallest accepted correlator
   depth, against the 32,000 planned; the plan gives the reasons by unit.
-- CI takes about 20 minutes in a fresh clone (measured for commit a4aba30).
+- CI takes about 30 minutes in a fresh clone (measured for commit 4e0a8ac), over the 20 minutes aimed at, most of it in the flow through global placement and its checks.
