@@ -60,8 +60,12 @@ repair_design -slew_margin 10 -cap_margin 10
 eco_elapsed "transition repair"
 
 # Repair setup at the slow corner, then hold
-repair_timing -setup -setup_margin 0.03 -skip_last_gasp -verbose
-eco_elapsed "setup repair"
+# ECO_REPAIRS can leave setup out, because the repair sees its new nets without wires and setup can lose more than it gains.
+set repairs [expr {[info exists ::env(ECO_REPAIRS)] ? $::env(ECO_REPAIRS) : "setup hold"}]
+if {"setup" in $repairs} {
+  repair_timing -setup -setup_margin 0.03 -skip_last_gasp -verbose
+  eco_elapsed "setup repair"
+}
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent $hold_buffer_percent -verbose
 eco_elapsed "hold repair"
 
