@@ -120,6 +120,10 @@ stage's name held a folder (fixed in 37530cd).
 
    Run 13, cells by unit after routing.
 
-Not run on run 13: DRC, LVS, IR, power, function and equivalence checks, the
-views and the own checks. Not run on stepping B: DRC, LVS, RTL comparison,
+On run 13 the views were written (``make views``: LEF, Liberty and SPEF at
+the slow, typical and fast corners, one session each, SDC, netlist, GDS), and
+the own checks passed: scan flush through all 16 chains on the final netlist,
+reset from an unknown start (1,021 clk_core and 210 clk_ring cycles), hold
+buffers 2.93% of the cell area (2,393 cells), and no TopMetal2 shape. Not run
+on run 13: DRC, LVS, IR, power, function and equivalence checks. Not run on stepping B: DRC, LVS, RTL comparison,
 gate-level simulation, the views, the scan flush and the TopMetal2 check.

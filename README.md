@@ -51,8 +51,9 @@ resistance that extraction finds, which took the setup miss from -1.125 ns on
 | Capacitance | Liberty's limits | no pin over | run 13 |
 | Clock pin slew at the typical corner | 150 ps | 212 ps worst, 16 of 10,143 pins over | run 13 |
 | Skew at port registers | 0.5 ns from the mean | 1.049 ns at slow, 78 of 300 registers over | run 13 |
-| Hold buffers | < 10% of cell area | 2.06% after the clock trees | run 13, `cts.log` |
-| No TopMetal2 shape | none | none | run 08, `make topmetal2` (not run on runs 12 and 13) |
+| Hold buffers | < 10% of cell area | 2.93% routed (2,393 cells) | run 13, `make hold-share` |
+| No TopMetal2 shape | none | none, widest TopMetal1 shape 2.2 um | run 13, `make topmetal2` |
+| Scan flush, reset from an unknown start | every chain, no unknown control output | 16 chains flushed on the final netlist; no unknown output in 1,021 cycles | run 13, `make scan-flush`, `make reset-x` |
 | Starting utilization on the L | 53% | 53.17% | run 13 |
 | Outline | 6.57 to 6.64 mm2 | 3879.36 x 1710 um L, 6.63 mm2 bounding box | run 12 |
 | Static IR drop | <= 3% per rail | 0.19% (2.3 mV), fed only where assumed chip TopMetal2 straps cross the block's straps | run 12 |
@@ -150,9 +151,9 @@ inputs changes.
   anyway.
 - `make signoff` has not been run as one command from a clean checkout. Its
   parts were run: the flow to the GDS and the whole sign-off command on run
-  12, the timing and layout checks on run 13, stepping B's ECO, final stage,
-  GDS, part of its sign-off, `make eco-changes` and `make hold-share` on run
-  12, and `make views` with the other own checks on run 08.
+  12, the timing and layout checks, `make views` and the own checks on run
+  13, and stepping B's ECO, final stage, GDS, part of its sign-off,
+  `make eco-changes` and `make hold-share` on run 12.
 - In RTL simulation from a random start in which the core logic reset starts
   low and never falls, Verilator never applies the asynchronous clear of the
   correlator table's valid bits, because their clock is gated during reset;
