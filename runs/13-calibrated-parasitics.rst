@@ -116,6 +116,42 @@ the global routes alone failed on a routed database (RSZ-0074). The stage also
 stopped after saving its database, at the final extraction, because the
 stage's name held a folder (fixed in 37530cd).
 
+The repair stage on run 13, hold only
+-------------------------------------
+
+The stage ran on run 13's routed database with ``ECO_REPAIRS=hold`` (commit
+eaf719b: transition and hold repair, no setup repair) into
+``build/flow13e`` on 8 threads, in 21 minutes with two antenna rounds. Its own
+extraction reads the same figures as sign-off before the repair (setup
+-0.193 ns on 4 endpoints, hold -0.444 ns slow and -0.353 ns fast).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (the stage's extraction)
+     - Before
+     - After
+   * - Setup, slow
+     - -0.193 ns, 4 endpoints
+     - -1.140 ns, 740 endpoints, TNS -195 ns
+   * - Hold, slow / typical / fast
+     - -0.444 / -0.429 / -0.353 ns
+     - +0.195 / +0.097 / +0.030 ns
+   * - Pins over the transition limit, slow / typical
+     - 48 / 0
+     - 102 / 31
+   * - Touched cells, rerouted nets
+     -
+     - 259 (230 added, 29 resized, 17 flops put back), 419 nets
+
+Hold closed at every corner, but setup lost almost a nanosecond on 740
+endpoints. The 230 hold buffers alone cannot explain that many endpoints. The
+stage's transition repair comes first and buffers long nets as if the new
+buffers' wires were empty, and after routing those buffers drive the long
+wires: the transition misses doubled. The next trial leaves the transition
+repair out and limits the hold repair to the route banks' pins. The result is
+not used, and stepping A's chain still ends at the routed database.
+
 .. figure:: 13-final-units.png
 
    Run 13, cells by unit after routing.

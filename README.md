@@ -137,7 +137,10 @@ inputs changes.
   the repair sees the nets that it adds without wires: extracted and
   estimated parasitics cannot be mixed in one session (EST-0104), and an
   estimate from the global routes alone failed on a routed database
-  (RSZ-0074).
+  (RSZ-0074). On run 13, with hold and transition repair only, it met hold at
+  every corner with 259 cells touched, but setup fell from -0.193 to
+  -1.140 ns on 740 endpoints, most likely through its transition repair's
+  buffers on long nets.
 - Stepping B, built once from run 12's database, meets hold with 60 ps and
   its change budget, but the same repair stage lost 0.7 ns of setup and left
   1,057 pins over 0.8 ns. Its DRC, LVS, RTL comparison, gate-level
