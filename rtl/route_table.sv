@@ -43,6 +43,7 @@ module route_table
   logic [DEPTH-1:0] free_slot;
   logic [DEPTH-1:0] insert_slot;
   logic [DEPTH-1:0] retire;
+  logic retire_pending;
   logic table_change;
   logic state_clk;
 
@@ -84,8 +85,10 @@ module route_table
   assign insert_slot = {DEPTH{insert_valid}} & free_slot;
   assign insert_refused = insert_valid & (&valid);
 
-  // gate the table state clock
-  assign table_change = |insert_slot | |take | |retire;
+  // Gate the table state clock on the match request and the pending retirement, not on a taken or
+  // retired entry. The take logic is about 20 gates deep and ends at a clock gate clocked ahead of
+  // its registers. A request or retirement that changes no entry reloads the same state.
+  assign table_change = |insert_slot | match_request | retire_pending;
 
   clock_gate u_state_gate (
     .clk(clk),
@@ -153,7 +156,6 @@ module route_table
   logic sweep_valid;
   logic [47:0] sweep_stamp;
   logic expired;
-  logic retire_pending;
   logic [4:0] retire_index;
 
   assign sweep_valid = valid[pointer];
