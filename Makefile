@@ -105,16 +105,19 @@ $(BUILD_DIR)/routed.odb: $(BUILD_DIR)/routed.inputs
 	@grep -E "route violations|antenna rounds|antenna nets left" $(BUILD_DIR)/detail_route.log
 
 # Timing repair on the routed database, on parasitics extracted as sign-off extracts them
-# Stepping B runs the same stage with its own constraints (ECO_SDC) and stage names (ECO_INPUT, ECO_STAGE).
-# Stepping A's chain does not use it yet (see runs/12).
+# Stepping B runs the same stage with its own constraints (ECO_SDC) and stage names (ECO_INPUT, ECO_STAGE),
+# keeps every flop's size and leaves the clock tree alone.
 ECO_INPUT ?= routed
 ECO_STAGE ?= eco
 ECO_SDC ?=
-export ECO_INPUT ECO_STAGE ECO_SDC
+ECO_CLOCKS ?= 1
+ECO_KEEP_FLOPS ?= 0
+ECO_SCRIPTS := flow/eco.tcl flow/eco_report.tcl flow/eco_extract.tcl flow/eco_clock.tcl
+export ECO_INPUT ECO_STAGE ECO_SDC ECO_CLOCKS ECO_KEEP_FLOPS
 eco: $(BUILD_DIR)/$(ECO_STAGE).odb
 
 $(BUILD_DIR)/$(ECO_STAGE).inputs: FORCE
-	@$(STAMP) $@ $(BUILD_DIR)/$(ECO_INPUT).odb flow/eco.tcl flow/eco_report.tcl flow/eco_extract.tcl $(SETTINGS) $(CONSTRAINTS) $(ECO_SDC)
+	@$(STAMP) $@ $(BUILD_DIR)/$(ECO_INPUT).odb $(ECO_SCRIPTS) $(SETTINGS) $(CONSTRAINTS) $(ECO_SDC)
 
 $(BUILD_DIR)/$(ECO_STAGE).inputs: $(BUILD_DIR)/$(ECO_INPUT).odb
 
@@ -122,14 +125,14 @@ $(BUILD_DIR)/$(ECO_STAGE).odb: $(BUILD_DIR)/$(ECO_STAGE).inputs
 	$(call openroad,flow/eco.tcl,$(BUILD_DIR)/$(ECO_STAGE).log)
 	@grep -E "^eco:" $(BUILD_DIR)/$(ECO_STAGE).log
 
-# Stepping A's final database comes from the routed one, because on run 08 the repair stage made setup worse
+# Stepping A's final database comes from the repair stage
 $(BUILD_DIR)/final.inputs: FORCE
-	@$(STAMP) $@ $(BUILD_DIR)/routed.odb flow/final.tcl $(SETTINGS) $(CONSTRAINTS)
+	@$(STAMP) $@ $(BUILD_DIR)/eco.odb flow/final.tcl $(SETTINGS) $(CONSTRAINTS)
 
-$(BUILD_DIR)/final.inputs: $(BUILD_DIR)/routed.odb
+$(BUILD_DIR)/final.inputs: $(BUILD_DIR)/eco.odb
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.inputs
-	$(call openroad,flow/final.tcl,$(BUILD_DIR)/final.log)
+	FINAL_INPUT=eco $(call openroad,flow/final.tcl,$(BUILD_DIR)/final.log)
 	@grep -E "corner worst|^tns" $(BUILD_DIR)/final.log
 
 # Stream the GDS with the kit's cell and SRAM layouts, then check it
@@ -217,12 +220,13 @@ ci:
 # Every check runs, and the target fails at the end if any of them failed.
 CHECK_DIR ?= build/scripts
 CHECK_THREADS := 4
+SIGNOFF_JOBS := 6
 SCAN_DB ?= $(BUILD_DIR)/placed.odb
 HOLD_DB ?= $(BUILD_DIR)/final.odb
 GDS ?= $(BUILD_DIR)/final.gds
 export PYTHON_EXE ?= python3
 
-.PHONY: signoff power-sources scan-flush reset-x hold-share topmetal2
+.PHONY: signoff signoff-a power-sources scan-flush reset-x hold-share topmetal2
 .PHONY: signoff-selftest scan-flush-selftest reset-x-selftest hold-share-selftest topmetal2-selftest
 
 # Supply feed points for static IR drop, written into signoff/mta.power.toml from the final database
@@ -230,16 +234,21 @@ power-sources: $(BUILD_DIR)/final.odb
 	$(call openroad,flow/power_sources.tcl,$(BUILD_DIR)/power_sources.log)
 	@grep "feed points" $(BUILD_DIR)/power_sources.log
 
-signoff: final views power-sources
+# Both steppings run side by side once stepping A's final database exists, and each finishes even if the other fails.
+signoff:
+	@$(MAKE) --no-print-directory -j2 -k signoff-a signoff-b \
+		|| { echo "sign-off failed, see the stepping verdicts above"; exit 1; }
+	@echo "sign-off: no check failed in either stepping, see the signoff verdicts above"
+
+signoff-a: final views power-sources
 	@failed=""; \
-	signoff run signoff/mta.toml || failed="$$failed signoff"; \
+	signoff run signoff/mta.toml -j $(SIGNOFF_JOBS) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory scan-flush SCAN_DB=$(BUILD_DIR)/final.odb || failed="$$failed scan-flush"; \
 	$(MAKE) --no-print-directory reset-x || failed="$$failed reset-x"; \
 	$(MAKE) --no-print-directory hold-share HOLD_DB=$(BUILD_DIR)/final.odb || failed="$$failed hold-share"; \
 	$(MAKE) --no-print-directory topmetal2 GDS=$(BUILD_DIR)/final.gds || failed="$$failed topmetal2"; \
-	$(MAKE) --no-print-directory signoff-b || failed="$$failed stepping-b"; \
-	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi; \
-	echo "sign-off: no check failed, see the signoff verdicts above"
+	if [ -n "$$failed" ]; then echo "stepping A sign-off failed:$$failed"; exit 1; fi; \
+	echo "stepping A sign-off: no check failed, see the signoff verdict above"
 
 # Scan flush on a netlist written from SCAN_DB
 scan-flush:
@@ -290,12 +299,12 @@ B_SDC := constraints/stepping_b.sdc
 eco-b: $(B_DIR)/final.gds
 
 $(B_DIR)/eco.inputs: FORCE
-	@$(STAMP) $@ $(BUILD_DIR)/final.odb flow/eco.tcl flow/eco_report.tcl flow/eco_extract.tcl $(SETTINGS) $(CONSTRAINTS) $(B_SDC)
+	@$(STAMP) $@ $(BUILD_DIR)/final.odb $(ECO_SCRIPTS) $(SETTINGS) $(CONSTRAINTS) $(B_SDC)
 
 $(B_DIR)/eco.inputs: $(BUILD_DIR)/final.odb
 
 $(B_DIR)/eco.odb: $(B_DIR)/eco.inputs
-	ECO_INPUT=final ECO_STAGE=b/eco ECO_SDC="constraints/mta_flow.sdc $(B_SDC)" \
+	ECO_INPUT=final ECO_STAGE=b/eco ECO_SDC="constraints/mta_flow.sdc $(B_SDC)" ECO_CLOCKS=0 ECO_KEEP_FLOPS=1 \
 		$(call openroad,flow/eco.tcl,$(B_DIR)/eco.log)
 	@grep -E "^eco:" $(B_DIR)/eco.log
 
@@ -345,9 +354,9 @@ $(B_DIR)/handoff/mta.lef: $(B_DIR)/views.inputs
 
 # Sign-off of stepping B: the signoff command and the own checks on B's layout
 # Reset from an unknown start runs on the RTL, which B shares with A, and is repeated here so that B's list is whole.
-signoff-b: views-b
+signoff-b: views-b power-sources
 	@failed=""; \
-	signoff run signoff/mta_b.toml -D flow=$(BUILD_DIR) || failed="$$failed signoff"; \
+	signoff run signoff/mta_b.toml -D flow=$(BUILD_DIR) -j $(SIGNOFF_JOBS) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory eco-changes || failed="$$failed eco-changes"; \
 	$(MAKE) --no-print-directory hold-share HOLD_DB=$(B_DIR)/final.odb || failed="$$failed hold-share"; \
 	$(MAKE) --no-print-directory scan-flush SCAN_DB=$(B_DIR)/final.odb CHECK_DIR=$(CHECK_DIR)/b || failed="$$failed scan-flush"; \

@@ -22,6 +22,7 @@ foreach file $eco_sdc { read_sdc $file }
 set_layers
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 if {![grt::have_routes]} { error "$input_stage holds no global routes" }
 
 
@@ -39,104 +40,330 @@ extract_corners $input_stage
 eco_report "before repair" $build/${output_stage}_before
 eco_elapsed "extraction"
 
-# Record cells and nets
+# Record the cells as they came in
 set masters [dict create]
 set places [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
   dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
 }
-set signatures [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  dict set signatures [$net getName] [net_signature $net]
-}
 
-# Repair transition and capacitance at all corners
-# The margins leave room for the rerouted nets, which the repair sees without wires.
-remove_fillers
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-eco_elapsed "transition repair"
-
-# Repair setup at the slow corner, then hold
-# ECO_REPAIRS can leave setup out, because the repair sees its new nets without wires and setup can lose more than it gains.
+# Choose the repairs
+# ECO_REPAIRS can leave setup out. ECO_KEEP_FLOPS puts back every flop that the repair resized, for a
+# stepping that may move no flop. ECO_CLOCKS lets the stage rework the clock tree's leaves.
 set repairs [expr {[info exists ::env(ECO_REPAIRS)] ? $::env(ECO_REPAIRS) : "setup hold"}]
-if {"setup" in $repairs} {
-  repair_timing -setup -setup_margin 0.03 -skip_last_gasp -verbose
-  eco_elapsed "setup repair"
-}
-repair_timing -hold -hold_margin 0.03 -max_buffer_percent $hold_buffer_percent -verbose
-eco_elapsed "hold repair"
+set keep_flops [expr {[info exists ::env(ECO_KEEP_FLOPS)] && $::env(ECO_KEEP_FLOPS)}]
+set clock_repair [expr {[info exists ::env(ECO_CLOCKS)] && $::env(ECO_CLOCKS)}]
+puts "eco: repairs $repairs, flops kept [expr {$keep_flops ? "yes" : "no"}], clock leaves [expr {$clock_repair ? "reworked" : "kept"}]"
 
-# Repair transition again behind the hold buffers
-repair_design -slew_margin 10 -cap_margin 10
+# Find the next stronger cell of a master's family
+# A delay cell has no stronger size and becomes a buffer, for which the hold repair that follows adds
+# a delay cell at the load where hold needs one.
+proc stronger_master {master} {
+  if {[string match sg13g2_dlygate* [$master getName]]} { return sg13g2_buf_2 }
+  if {![regexp {^(.*)_([0-9]+)$} [$master getName] -> family size]} { return "" }
+  set best ""
+  set best_size 0
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      if {![regexp {^(.*)_([0-9]+)$} [$candidate getName] -> other other_size]} continue
+      if {$other ne $family || $other_size <= $size} continue
+      if {$best eq "" || $other_size < $best_size} {
+        set best [$candidate getName]
+        set best_size $other_size
+      }
+    }
+  }
+  return $best
+}
+
+# Find the instance that drives the net at a reported pin
+proc pin_driver {name} {
+  global block
+  if {![regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name]} { return NULL }
+  set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  if {$inst eq "NULL"} { error "no instance $inst_name" }
+  set net [[$inst findITerm $pin_name] getNet]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} { return NULL }
+  foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return [$iterm getInst] } }
+  return NULL
+}
+
+# Upsize the drivers of pins over their transition or capacitance limit
+# Only a driver's size changes, so every net keeps its extracted parasitics. Inserted buffers would
+# drive their new nets as if these had no wire, and the long nets then broke setup once routed.
+proc size_drivers {} {
+  global build output_stage keep_flops
+  set total 0
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set drivers [dict create]
+    foreach corner {slow typ fast} {
+      foreach check {max_slew max_capacitance} {
+        set file $build/${output_stage}_sizing_${check}_$corner.rpt
+        corner_violators $corner $check $file
+        foreach pin [violating_pins $file] {
+          set inst [pin_driver $pin]
+          if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+          if {$keep_flops && [[$inst getMaster] isSequential]} continue
+          dict set drivers $inst 1
+        }
+      }
+    }
+    set resized 0
+    foreach inst [dict keys $drivers] {
+      set stronger [stronger_master [$inst getMaster]]
+      if {$stronger eq ""} continue
+      $inst swapMaster [[ord::get_db] findMaster $stronger]
+      incr resized
+    }
+    puts "eco: sizing pass $pass, [dict size $drivers] drivers at violating pins, $resized resized"
+    incr total $resized
+    if {$resized == 0} break
+  }
+  return $total
+}
 
 # Put back every flop that the repair resized
-# A later stepping may move no flop, and a resized flop can move in legalization. Marking the flops
-# dont_touch instead stops the repair at the first buffer before a flop's pin (RSZ-3006).
-set restored 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name]} continue
-  set master [$inst getMaster]
-  if {[$master getName] eq [dict get $masters $name] || ![$master isSequential]} continue
-  $inst swapMaster [[ord::get_db] findMaster [dict get $masters $name]]
-  incr restored
+# Marking the flops dont_touch instead stops the repair at the first buffer before a flop's pin (RSZ-3006).
+proc restore_flops {} {
+  global block masters
+  set restored 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} continue
+    set master [$inst getMaster]
+    if {[$master getName] eq [dict get $masters $name] || ![$master isSequential]} continue
+    $inst swapMaster [[ord::get_db] findMaster [dict get $masters $name]]
+    incr restored
+  }
+  puts "eco: flops put back to their own size: $restored"
 }
-puts "eco: flops put back to their own size: $restored"
 
-# Legalize new and resized cells around the others
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst isFixed] || ![dict exists $masters $name]} continue
-  if {[dict get $masters $name] ne [[$inst getMaster] getName]} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
+# Take delay cells off the worst paths of failing setup endpoints
+# Hold repair before routing puts delay cells where a hold path meets a setup path, on a register's
+# fanout net too, and they cost a failing path up to 1.2 ns at the slow corner. The hold repair that
+# follows puts delay back at the loads that need it, within the setup slack.
+proc remove_setup_delay_cells {} {
+  global block
+  set cells [dict create]
+  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[$pin instance] eq "NULL"} continue
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst ne "NULL" && [string match sg13g2_dlygate* [[$inst getMaster] getName]]} { dict set cells $inst 1 }
+    }
+  }
+  set removed 0
+  foreach inst [dict keys $cells] {
+    set above [[$inst findITerm A] getNet]
+    set below [[$inst findITerm X] getNet]
+    if {$above eq "NULL" || $below eq "NULL" || [llength [$below getBTerms]]} continue
+    set loads [lmap iterm [$below getITerms] { if {[$iterm getInst] eq $inst} continue; set iterm }]
+    odb::dbInst_destroy $inst
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $above
+    }
+    odb::dbNet_destroy $below
+    incr removed
+  }
+  return $removed
 }
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
 
-# Take the wires off nets whose pins changed or moved
-set changed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {[dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  incr changed
+# Repair sizes, setup and hold on the parasitics in the session
+# Setup repair only resizes, swaps pins and removes buffers, for the reason given at size_drivers.
+# Hold buffers sit at their loads, where the new nets are short.
+proc repair_round {round} {
+  global repairs hold_buffer_percent keep_flops
+  puts "eco: round $round: [size_drivers] drivers upsized"
+  eco_elapsed "round $round transition repair"
+  if {"setup" in $repairs} {
+    puts "eco: round $round: [remove_setup_delay_cells] delay cells taken off failing setup paths"
+    repair_timing -setup -setup_margin 0.03 -skip_buffering -skip_gate_cloning -skip_last_gasp -verbose
+    eco_elapsed "round $round setup repair"
+  }
+  if {"hold" in $repairs} {
+    repair_timing -hold -hold_margin 0.05 -max_buffer_percent $hold_buffer_percent -verbose
+    eco_elapsed "round $round hold repair"
+  }
+  if {$keep_flops} { restore_flops }
 }
-puts "eco: $changed nets to route again"
-global_route -end_incremental -congestion_report_file $build/${output_stage}_congestion.rpt
-eco_elapsed "legalization and global routing"
 
-# Fill, then route in detail
-filler_placement $filler_cells
-check_placement -verbose
-global_connect
-set route_arguments [list -output_drc $build/${output_stage}_drc.rpt -droute_end_iter $route_end_iteration -verbose 1]
-detailed_route {*}$route_arguments
-eco_elapsed "detailed routing"
+# Legalize and route the changed nets
+# Cells that kept their master stay locked in legalization, so only new and resized cells move.
+proc route_changes {round masters_before signatures_before} {
+  global block build output_stage filler_cells antenna_iterations antenna_diode antenna_ratio_margin route_end_iteration
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst isFixed] || ![dict exists $masters_before $name]} continue
+    if {[dict get $masters_before $name] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement -verbose
 
-# Repair antennas on the new routes
-set round 0
-while {[check_antennas -report_file $build/${output_stage}_antennas.rpt] && $round < $antenna_iterations} {
-  remove_fillers
-  repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
+  # Take the wires off nets whose pins changed, moved or changed size
+  set changed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $signatures_before $name] && [dict get $signatures_before $name] eq [net_signature $net]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr changed
+  }
+  puts "eco: round $round: $changed nets to route again"
+  global_route -end_incremental -congestion_report_file $build/${output_stage}_congestion_$round.rpt
+  eco_elapsed "round $round legalization and global routing"
+
+  # Fill, then route in detail
   filler_placement $filler_cells
   check_placement -verbose
   global_connect
+  set route_arguments [list -output_drc $build/${output_stage}_drc.rpt -droute_end_iter $route_end_iteration -verbose 1]
   detailed_route {*}$route_arguments
-  incr round
+  eco_elapsed "round $round detailed routing"
+
+  # Repair antennas on the new routes
+  set antenna_round 0
+  while {[check_antennas -report_file $build/${output_stage}_antennas.rpt] && $antenna_round < $antenna_iterations} {
+    remove_fillers
+    repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
+    filler_placement $filler_cells
+    check_placement -verbose
+    global_connect
+    detailed_route {*}$route_arguments
+    incr antenna_round
+  }
+  puts "eco: round $round: antenna rounds $antenna_round"
+  puts "eco: round $round: detailed route violations [detailed_route_num_drvs]"
+  puts "eco: round $round: antenna nets left [check_antennas -report_file $build/${output_stage}_antennas.rpt]"
+  if {![design_is_routed]} { error "the design has unrouted nets" }
+  eco_elapsed "round $round antenna repair"
 }
-puts "eco: antenna rounds $round"
-puts "eco: detailed route violations [detailed_route_num_drvs]"
-puts "eco: antenna nets left [check_antennas -report_file $build/${output_stage}_antennas.rpt]"
-if {![design_is_routed]} { error "the design has unrouted nets" }
-eco_elapsed "antenna repair"
+
+# Record masters and net pins ahead of a round
+proc round_state {} {
+  global block
+  set round_masters [dict create]
+  foreach inst [$block getInsts] { dict set round_masters [$inst getName] [[$inst getMaster] getName] }
+  set round_signatures [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set round_signatures [$net getName] [net_signature $net]
+  }
+  return [list $round_masters $round_signatures]
+}
+
+# Find the latest clock arrival at a pin over the corners in the session
+proc pin_arrival {name} {
+  set vertex [lindex [[sta::find_pin $name] vertices] 0]
+  set latest ""
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set time [[$paths next] arrival]
+    if {$latest eq "" || $time > $latest} { set latest $time }
+  }
+  $paths finish
+  if {$latest eq ""} { error "no clock arrives at $name" }
+  return $latest
+}
+
+# Clock each SRAM ahead of the registers that take its read data
+# A pin that the extracted tree clocks later than its earliest read register moves to a clock net within
+# reach that arrives ahead of that register, so that the read keeps the margin that the tree was built for.
+proc lead_sram_clocks {lead reach} {
+  global block dbu sram_clock_pin_names
+  sta::worst_slack_cmd max
+  set candidates {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm } else { incr sinks }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+    if {$sinks >= 8} continue
+    set box [[$driver getInst] getBBox]
+    set time [pin_arrival "[string map {\\ ""} [[$driver getInst] getName]]/X"]
+    lappend candidates [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $time]
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin_name $sram_clock_pin_names {
+      set clock_pin [$inst findITerm $pin_name]
+      if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+      set port [string index $pin_name 0]
+      set readers {}
+      foreach iterm [$inst getITerms] {
+        if {![string match ${port}_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        foreach sink [[$iterm getNet] getITerms] {
+          set register [$sink getInst]
+          if {[$register findITerm CLK] ne "NULL" && ![[$register getMaster] isBlock]} { lappend readers $register }
+        }
+      }
+      if {![llength $readers]} continue
+      set name "[string map {\\ ""} [$inst getName]]/$pin_name"
+      set sram_time [pin_arrival $name]
+      set earliest [tcl::mathfunc::min {*}[lmap register [lsort -unique $readers] {
+        pin_arrival "[string map {\\ ""} [$register getName]]/CLK" }]]
+      set target [expr {$earliest - $lead * 1e-9}]
+      if {$sram_time <= $target} continue
+      set box [$clock_pin getBBox]
+      set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set best ""
+      foreach candidate $candidates {
+        lassign $candidate net x y time
+        if {abs($x - $pin_x) + abs($y - $pin_y) > $reach * $dbu} continue
+        if {$time > $target || $net eq [$clock_pin getNet]} continue
+        if {$best eq "" || $time > [lindex $best 3]} { set best $candidate }
+      }
+      if {$best eq ""} {
+        puts [format "eco: %s at %.3f ns, read registers from %.3f ns, no clock net in reach" $name \
+          [expr {$sram_time * 1e9}] [expr {$earliest * 1e9}]]
+        continue
+      }
+      $clock_pin disconnect
+      $clock_pin connect [lindex $best 0]
+      puts [format "eco: %s from %.3f ns to the net of %s at %.3f ns, read registers from %.3f ns" $name \
+        [expr {$sram_time * 1e9}] [[lindex $best 0] getName] [expr {[lindex $best 3] * 1e9}] [expr {$earliest * 1e9}]]
+      incr moved
+    }
+  }
+  return $moved
+}
+
+# Round 1: clock leaves, sizes, setup and hold on the routed database's parasitics
+lassign [round_state] round_masters round_signatures
+remove_fillers
+global_route -start_incremental
+if {$clock_repair} {
+  puts "eco: SRAM clock pins moved: [lead_sram_clocks 0.1 200]"
+  source $::env(FLOW_DIR)/eco_clock.tcl
+  puts "eco: clock nets split: [split_slow_leaves 0.14]"
+  puts "eco: port registers moved: [balance_port_registers clk_core 0.35 120]"
+  eco_elapsed "clock repair"
+}
+repair_round 1
+route_changes 1 $round_masters $round_signatures
+save_stage ${output_stage}_round_1
+extract_corners ${output_stage}_round_1
+eco_report "after round 1" $build/${output_stage}_round_1
+
+# Round 2: sizes, setup and hold again on the new routes' parasitics
+# The new cells of round 1 were sized without their wires.
+lassign [round_state] round_masters round_signatures
+remove_fillers
+global_route -start_incremental
+repair_round 2
+route_changes 2 $round_masters $round_signatures
 
 # List touched cells
 eco_touched $build/${output_stage}_instances.txt

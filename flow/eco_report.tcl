@@ -5,7 +5,7 @@ proc net_signature {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,],[$inst getOrient]"
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,],[$inst getOrient],[[$inst getMaster] getName]"
   }
   foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
   return [lsort $pins]
@@ -52,6 +52,17 @@ proc corner_violators {corner check file} {
     if {$macro_worst eq ""} { set macro_worst "(worst $pin $value, limit $limit)" }
   }
   return [list $count $macro_count $macro_worst]
+}
+
+# List the pins of a violator report that corner_violators has read
+proc violating_pins {file} {
+  set handle [open $file]
+  set pins {}
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> pin]} { lappend pins $pin }
+  }
+  close $handle
+  return $pins
 }
 
 # Find the worst transition at SRAM address pins
