@@ -1039,6 +1039,20 @@ module mta_tb;
       cycles(1300);
       read(STATUS, data);
     end
+
+    // fill every slot, then match them all, so that the last match takes the last slot
+    begin
+      int distances[$];
+      bit [28:0] ids[$];
+      for (int i = 0; i < 32; i++) begin
+        ids.push_back(route_id(i < 16 ? 39 : 40));
+        distances.push_back((i == 0) ? 0 : 3);
+      end
+      beats_at(ids, distances, at);
+      cycles(50);
+      read(TABLE_FULL, data);
+      read(STATUS, data);
+    end
     foreach (entries[i]) begin
       read(ROUTE_LOW + 14'(entries[i]), data);
       read(ROUTE_HIGH + 14'(entries[i]), data);
