@@ -307,19 +307,21 @@ repair stage on the routed database (``make eco``, ``flow/eco.tcl``). It
 extracts parasitics at the three corners as sign-off does, in a session of its
 own, and reads them back. In stepping A it then reworks the clock leaves: an
 SRAM clock pin that arrives after its read registers moves to an earlier clock
-net within 200 um, a leaf whose register pins see more than 140 ps at the
+net within 300 um, a leaf whose register pins see more than 140 ps at the
 typical corner is split by an ``sg13g2_buf_8`` at its far group, and a port
 register more than 350 ps from the mean arrival at any corner moves to a clock
 net within 120 um that brings it nearest the mean (``flow/eco_clock.tcl``).
 
 The data-path repair adds no buffer on a long net, because a new net has no
 extracted wire and a buffer sized for none broke setup once routed. Drivers of
-pins over their transition or capacitance limits are upsized, setup repair
-only resizes, swaps pins and removes buffers, and hold repair places delay
-cells at their loads, where the new nets are short. Only nets whose pins
+pins over their transition or capacitance limits are upsized. Delay cells
+that the repair before routing left on failing setup paths are taken out,
+setup repair only resizes and swaps pins, and hold repair places delay cells
+at their loads, where the new nets are short. Only nets whose pins
 changed, moved or changed size are routed again, with unchanged cells locked in
-legalization. A second round repeats the repair on the new routes'
-parasitics, and the stage lists every added, resized and moved cell.
+legalization. A second round, and a third while setup or hold still fails,
+repeats the repair on the new routes' parasitics, and the stage lists every
+added, resized, moved and removed cell.
 
 Stepping B runs the same stage with its own constraints, keeps every flop's
 size and leaves the clock tree as stepping A built it.

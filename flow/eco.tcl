@@ -172,7 +172,8 @@ proc remove_setup_delay_cells {} {
 }
 
 # Repair sizes, setup and hold on the parasitics in the session
-# Setup repair only resizes, swaps pins and removes buffers, for the reason given at size_drivers.
+# Setup repair only resizes and swaps pins, for the reason given at size_drivers. Its buffer removal
+# crashed on nets that remove_setup_delay_cells had joined (signal 11 in stitchTrees).
 # Hold buffers sit at their loads, where the new nets are short.
 proc repair_round {round} {
   global repairs hold_buffer_percent keep_flops
@@ -180,7 +181,8 @@ proc repair_round {round} {
   eco_elapsed "round $round transition repair"
   if {"setup" in $repairs} {
     puts "eco: round $round: [remove_setup_delay_cells] delay cells taken off failing setup paths"
-    repair_timing -setup -setup_margin 0.03 -skip_buffering -skip_gate_cloning -skip_last_gasp -verbose
+    repair_timing -setup -setup_margin 0.03 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+      -skip_last_gasp -verbose
     eco_elapsed "round $round setup repair"
   }
   if {"hold" in $repairs} {
@@ -345,7 +347,7 @@ lassign [round_state] round_masters round_signatures
 remove_fillers
 global_route -start_incremental
 if {$clock_repair} {
-  puts "eco: SRAM clock pins moved: [lead_sram_clocks 0.1 200]"
+  puts "eco: SRAM clock pins moved: [lead_sram_clocks 0.1 300]"
   source $::env(FLOW_DIR)/eco_clock.tcl
   puts "eco: clock nets split: [split_slow_leaves 0.14]"
   puts "eco: port registers moved: [balance_port_registers clk_core 0.35 120]"
@@ -357,13 +359,23 @@ save_stage ${output_stage}_round_1
 extract_corners ${output_stage}_round_1
 eco_report "after round 1" $build/${output_stage}_round_1
 
-# Round 2: sizes, setup and hold again on the new routes' parasitics
-# The new cells of round 1 were sized without their wires.
-lassign [round_state] round_masters round_signatures
-remove_fillers
-global_route -start_incremental
-repair_round 2
-route_changes 2 $round_masters $round_signatures
+# Rounds 2 and 3: sizes, setup and hold again on the new routes' parasitics
+# The new cells of a round were sized without their wires. A third round runs only while setup or hold fails.
+set last_round 3
+for {set round 2} {$round <= $last_round} {incr round} {
+  lassign [round_state] round_masters round_signatures
+  remove_fillers
+  global_route -start_incremental
+  repair_round $round
+  route_changes $round $round_masters $round_signatures
+  if {$round == $last_round} break
+  save_stage ${output_stage}_round_$round
+  extract_corners ${output_stage}_round_$round
+  set setup_slack [get_property [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0] slack]
+  set hold_slack [get_property [lindex [find_timing_paths -path_delay min -sort_by_slack -group_path_count 1] 0] slack]
+  puts [format "eco: after round %d: worst setup %.3f ns, worst hold %.3f ns" $round $setup_slack $hold_slack]
+  if {$setup_slack >= 0 && $hold_slack >= 0} break
+}
 
 # List touched cells
 eco_touched $build/${output_stage}_instances.txt
