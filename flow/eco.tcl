@@ -278,12 +278,14 @@ proc pin_arrival {name} {
 # Clock each SRAM ahead of the registers that take its read data
 # A pin that the extracted tree clocks later than its earliest read register moves to a clock net within
 # reach that arrives ahead of that register, so that the read keeps the margin that the tree was built for.
+# The net must hang from the same clock port with no clock gate above it, as the SRAM's own net does.
 proc lead_sram_clocks {lead reach} {
   global block dbu sram_clock_pin_names
   sta::worst_slack_cmd max
   set candidates {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
+    if {[lindex [clock_net_root $net] 1] ne ""} continue
     set driver ""
     set sinks 0
     foreach iterm [$net getITerms] {
@@ -317,6 +319,8 @@ proc lead_sram_clocks {lead reach} {
         pin_arrival "[string map {\\ ""} [$register getName]]/CLK" }]]
       set target [expr {$earliest - $lead * 1e-9}]
       if {$sram_time <= $target} continue
+      set root [clock_net_root [$clock_pin getNet]]
+      if {[lindex $root 1] ne "" || [lindex $root 0] eq ""} { error "$name is not on an ungated clock net" }
       set box [$clock_pin getBBox]
       set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
       set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -325,6 +329,7 @@ proc lead_sram_clocks {lead reach} {
         lassign $candidate net x y time
         if {abs($x - $pin_x) + abs($y - $pin_y) > $reach * $dbu} continue
         if {$time > $target || $net eq [$clock_pin getNet]} continue
+        if {[clock_net_root $net] ne $root} continue
         if {$best eq "" || $time > [lindex $best 3]} { set best $candidate }
       }
       if {$best eq ""} {
@@ -347,8 +352,8 @@ lassign [round_state] round_masters round_signatures
 remove_fillers
 global_route -start_incremental
 if {$clock_repair} {
-  puts "eco: SRAM clock pins moved: [lead_sram_clocks 0.1 300]"
   source $::env(FLOW_DIR)/eco_clock.tcl
+  puts "eco: SRAM clock pins moved: [lead_sram_clocks 0.1 300]"
   puts "eco: clock nets split: [split_slow_leaves 0.14]"
   puts "eco: port registers moved: [balance_port_registers clk_core 0.35 120]"
   eco_elapsed "clock repair"
