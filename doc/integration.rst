@@ -47,9 +47,10 @@ the PDU inputs may arrive up to 2.9 ns after the clock edge, and the event
 outputs must be captured 3.3 ns before it. Drive every input with at least the
 strength of ``sg13g2_buf_2``, and keep each output's load near 10 fF.
 
-The top's clock tree must allow for the block's insertion delay. In run 12 the
-``clk_core`` registers at the block's ports see the clock a mean 3.23 ns after
-the ``clk_core`` pin at the slow corner and 2.09 ns at the typical corner.
+The top's clock tree must allow for the block's insertion delay. In run 14 the
+``clk_core`` registers see the clock a mean 3.00 ns after the
+``clk_core`` pin at the slow corner, 1.94 ns at the typical corner and
+1.33 ns at the fast corner.
 
 Steppings
 ---------
@@ -70,17 +71,18 @@ that keeps the clock tree, the SRAMs and every flop in place.
      - 40 ps
      - 1.2 ns
      - ``build/flow/handoff`` (``make views``)
-     - Routed and run through the whole sign-off (run 12). Not signed off:
-       setup -1.125 ns, hold -0.129 ns, 539 pins over 1.2 ns, clock pin slew
-       and port skew miss
+     - Routed, repaired on extracted parasitics and run through the whole
+       sign-off (run 14). Not signed off: setup -0.169 ns on 23 endpoints and
+       2 pins at 1.476 ns against 1.2 ns; hold, clocks, DRC and LVS pass
    * - B
      - 60 ps
      - 0.8 ns
      - ``build/flow/b/handoff`` (``make views-b``)
-     - ECO stage, constraints and checks written; not yet built from a routed
-       database of this design. On run 12, 2,066 pins are over 0.8 ns and
-       112 endpoints would miss hold with 60 ps, about 0.9% of the instances
-       to touch
+     - Repaired by ECO on stepping A's final database and run through the
+       whole sign-off (run 14). Not signed off: setup -0.159 ns on 21
+       endpoints, output hold -0.017 ns at ``event_data[60]``, 461 pins over
+       0.8 ns, clock pin slew 151 ps at two pins; 0.32% of the instances
+       touched, frozen checks, DRC and LVS pass
 
 Each stepping's SDC is in its views folder. Stepping B's adds
 ``constraints/stepping_b.sdc`` to stepping A's constraints.

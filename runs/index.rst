@@ -136,3 +136,12 @@ the 1.788 mm2 of macros.
      - 0
      - not run (routing check passed)
      - 1.313 after the clock trees
+   * - `14 <14-repair-stage.rst>`_
+     - 67b5ee0, depth 16 (frozen)
+     - Fresh clone, make signoff: routed, repair stage, GDS, whole sign-off of both steppings
+     - -0.169 (sign-off)
+     - -1.54
+     - met
+     - 0
+     - clean
+     - 1.308 after the clock trees
