@@ -161,7 +161,7 @@ VIEW_CORNERS := $(shell sed -n "s/^set view_corners {\(.*\)}/\1/p" flow/$(BLOCK)
 views: $(BUILD_DIR)/handoff/mta.lef
 
 $(BUILD_DIR)/views.inputs: FORCE
-	@$(STAMP) $@ $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds flow/views.tcl $(SETTINGS) $(CONSTRAINTS)
+	@$(STAMP) $@ $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds flow/views.tcl scripts/write_mode_sdc.tcl $(SETTINGS) $(CONSTRAINTS)
 
 $(BUILD_DIR)/views.inputs: $(BUILD_DIR)/final.gds
 
@@ -170,6 +170,11 @@ $(BUILD_DIR)/handoff/mta.lef: $(BUILD_DIR)/views.inputs
 	for corner in $(VIEW_CORNERS); do \
 		CORNERS=$$corner $(OPENROAD) flow/views.tcl > $(BUILD_DIR)/views_$$corner.log 2>&1 \
 			|| { tail -20 $(BUILD_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	for mode in func shift; do \
+		MODE_SDC=constraints/mta_$$mode.sdc MODE_SDC_OUT=$(BUILD_DIR)/handoff/mta_$$mode.sdc \
+			$(OPENROAD) scripts/write_mode_sdc.tcl > $(BUILD_DIR)/views_sdc_$$mode.log 2>&1 \
+			|| { tail -20 $(BUILD_DIR)/views_sdc_$$mode.log; exit 1; }; \
 	done
 	cp $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.v $(BUILD_DIR)/handoff/
 	@ls $(BUILD_DIR)/handoff

@@ -18,13 +18,10 @@ puts "eco: $input_stage to $output_stage with [join $eco_sdc {, }]"
 
 # Load the routed database
 read_db $build/$input_stage.odb
-foreach file $eco_sdc { read_sdc $file }
 set_layers
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 if {![grt::have_routes]} { error "$input_stage holds no global routes" }
-
 
 # Extract parasitics as sign-off does, in a session of its own
 # Extraction rewrites the wires in tree order and drops the router's patches, after which the router
@@ -37,6 +34,12 @@ proc extract_corners {stage} {
   foreach corner {typ slow fast} { read_spef -corner $corner ${prefix}_$corner.spef }
 }
 extract_corners $input_stage
+
+# Read the constraints on extracted parasitics
+# The port budgets take the register nearest the mean clock arrival as their reference, and on unextracted
+# wires the pick sat 125 ps off the fast corner's mean, which hid output hold misses from the repair.
+foreach file $eco_sdc { read_sdc $file }
+set_propagated_clock [all_clocks]
 eco_report "before repair" $build/${output_stage}_before
 eco_elapsed "extraction"
 
@@ -123,6 +126,73 @@ proc size_drivers {} {
   return $total
 }
 
+# Buffer the nets whose drivers can't grow
+# A driver that is at its largest size, or a flop that must keep its size, gets a buffer. On a short net the
+# buffer sits beside the driver and takes every load. On a long one it sits halfway to the loads' centroid and
+# takes the loads nearer to it than to the driver, so that each wire is about half as long.
+proc buffer_slow_nets {} {
+  global block build output_stage keep_flops dbu
+  set nets [dict create]
+  foreach corner {slow typ fast} {
+    foreach check {max_slew max_capacitance} {
+      set file $build/${output_stage}_buffering_${check}_$corner.rpt
+      corner_violators $corner $check $file
+      foreach pin [violating_pins $file] {
+        set inst [pin_driver $pin]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+        if {[stronger_master [$inst getMaster]] ne "" && !($keep_flops && [[$inst getMaster] isSequential])} continue
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { dict set nets [[$iterm getNet] getName] [$iterm getNet] }
+        }
+      }
+    }
+  }
+  set master [[ord::get_db] findMaster sg13g2_buf_8]
+  set index 0
+  set added 0
+  dict for {name net} $nets {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
+    }
+    if {$driver eq "" || ![llength $loads]} continue
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set points {}
+    foreach iterm $loads { lappend points [list $iterm {*}[[$iterm getInst] getLocation]] }
+    set center_x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
+    set center_y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 2 }]] / [llength $points]}]
+    if {abs($center_x - $driver_x) + abs($center_y - $driver_y) <= 100 * $dbu} {
+      set buffer_x $driver_x
+      set buffer_y $driver_y
+      set moved $loads
+    } else {
+      set buffer_x [expr {($driver_x + $center_x) / 2}]
+      set buffer_y [expr {($driver_y + $center_y) / 2}]
+      set moved [lmap point $points {
+        lassign $point iterm x y
+        if {abs($x - $buffer_x) + abs($y - $buffer_y) >= abs($x - $driver_x) + abs($y - $driver_y)} continue
+        set iterm
+      }]
+    }
+    if {![llength $moved]} continue
+    while {[$block findInst eco_slew_buffer_$index] ne "NULL"} { incr index }
+    set buffer [odb::dbInst_create $block $master eco_slew_buffer_$index]
+    set below [odb::dbNet_create $block eco_slew_buffer_${index}_net]
+    foreach iterm $moved {
+      $iterm disconnect
+      $iterm connect $below
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $below
+    $buffer setLocation $buffer_x $buffer_y
+    $buffer setPlacementStatus PLACED
+    incr added
+  }
+  puts "eco: [dict size $nets] nets with violating pins behind drivers that can't grow, $added buffers added"
+  return $added
+}
+
 # Put back every flop that the repair resized
 # Marking the flops dont_touch instead stops the repair at the first buffer before a flop's pin (RSZ-3006).
 proc restore_flops {} {
@@ -176,8 +246,12 @@ proc remove_setup_delay_cells {} {
 # crashed on nets that remove_setup_delay_cells had joined (signal 11 in stitchTrees).
 # Hold buffers sit at their loads, where the new nets are short.
 proc repair_round {round} {
-  global repairs hold_buffer_percent keep_flops
+  global repairs hold_buffer_percent keep_flops clock_repair
+  if {$clock_repair && "setup" in $repairs} {
+    puts "eco: round $round: [advance_late_launches 150 0.05 1.0] launch registers clocked earlier"
+  }
   puts "eco: round $round: [size_drivers] drivers upsized"
+  puts "eco: round $round: [buffer_slow_nets] buffers added behind drivers that can't grow"
   eco_elapsed "round $round transition repair"
   if {"setup" in $repairs} {
     puts "eco: round $round: [remove_setup_delay_cells] delay cells taken off failing setup paths"
@@ -354,7 +428,7 @@ global_route -start_incremental
 if {$clock_repair} {
   source $::env(FLOW_DIR)/eco_clock.tcl
   puts "eco: SRAM clock pins moved: [lead_sram_clocks 0.1 300]"
-  puts "eco: clock nets split: [split_slow_leaves 0.14]"
+  puts "eco: clock nets split: [split_slow_leaves 0.135]"
   puts "eco: port registers moved: [balance_port_registers clk_core 0.35 120]"
   eco_elapsed "clock repair"
 }

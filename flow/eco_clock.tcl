@@ -395,3 +395,125 @@ proc balance_port_registers {clock limit reach} {
   puts "eco: estimated offset after the moves [clock_offset_report $estimates $means $limit]"
   return $moved
 }
+
+# Clock the launch registers of failing setup paths earlier
+# A register that launches a failing path moves to a clock net in reach that arrives earlier by the worst miss
+# from it plus the margin, where its own input paths keep the margin at the slow corner after the advance and its
+# output paths keep hold at the fast corner. Hold paths into endpoints with more setup slack than the repair room
+# are left to the hold repair that follows, as the scan path to the next register of the chain is.
+# Of the nets that serve, the one with the smallest advance is taken.
+# Failing paths that start at a port, an SRAM or a gated register are left to the setup repair.
+proc advance_late_launches {reach margin repair_room} {
+  global clock_fanout_limit
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+
+  # Collect the worst miss by launch register
+  sta::worst_slack_cmd max
+  set misses [dict create]
+  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 10000 -endpoint_path_count 1] {
+    set start [get_property $path startpoint]
+    if {[$start instance] eq "NULL"} continue
+    set inst [sta::sta_to_db_inst [$start instance]]
+    if {$inst eq "NULL" || ![is_clocked_register $inst]} continue
+    set name [$inst getName]
+    set miss [expr {-[get_property $path slack]}]
+    if {![dict exists $misses $name] || $miss > [dict get $misses $name]} { dict set misses $name $miss }
+  }
+  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 10000 -endpoint_path_count 100 -unique_paths_to_endpoint] {
+    set start [get_property $path startpoint]
+    if {[$start instance] eq "NULL"} continue
+    set inst [sta::sta_to_db_inst [$start instance]]
+    if {$inst eq "NULL" || ![is_clocked_register $inst]} continue
+    set name [$inst getName]
+    set miss [expr {-[get_property $path slack]}]
+    if {![dict exists $misses $name] || $miss > [dict get $misses $name]} { dict set misses $name $miss }
+  }
+  if {![dict size $misses]} {
+    puts "eco: no failing setup path starts at a register"
+    return 0
+  }
+
+  # List the nets that a register may join
+  set candidates {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [clock_driver $net]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    if {[string match clock_trunk_* [$inst getName]] || [string match clock_tap_* [$inst getName]]} continue
+    set macro 0
+    foreach iterm [$net getITerms] { if {[[[$iterm getInst] getMaster] isBlock]} { set macro 1 } }
+    if {!$macro} { lappend candidates [list $net {*}[clock_center $inst]] }
+  }
+
+  set moved 0
+  set roots [dict create]
+  set times [dict create]
+  dict for {name miss} $misses {
+    set inst [$block findInst $name]
+    set clock_pin [$inst findITerm CLK]
+    set own [$clock_pin getNet]
+    set root [clock_net_root $own]
+    if {[lindex $root 0] eq "" || [lindex $root 1] ne ""} {
+      puts [format "eco: %s misses by %.3f ns, on a gated or unknown clock net, left to the setup repair" $name $miss]
+      continue
+    }
+    dict set roots $own $root
+    set label [string map {\\ ""} $name]
+
+    # Measure the room on the register's input and output paths
+    set inputs [lmap pin [get_pins -of_objects [get_cells $label] -filter "direction == input"] {
+      if {[get_property $pin lib_pin_name] eq "CLK"} continue; set pin }]
+    set input_path [lindex [find_timing_paths -path_delay max -to $inputs -scenes slow -group_path_count 1 -sort_by_slack] 0]
+    set input_room [expr {$input_path eq "" ? Inf : [get_property $input_path slack]}]
+    set output_room Inf
+    set holds {}
+    foreach path [find_timing_paths -path_delay min -from [get_pins $label/CLK] -scenes fast -slack_max 1.0 \
+      -group_path_count 100 -endpoint_path_count 1] {
+      lappend holds [get_property $path endpoint] [get_property $path slack]
+    }
+    foreach {end slack} $holds {
+      set end_path [lindex [find_timing_paths -path_delay max -to $end -scenes slow -group_path_count 1] 0]
+      if {$end_path ne "" && [get_property $end_path slack] < $repair_room} { set output_room [expr {min($output_room, $slack)}] }
+    }
+    set arrivals [clock_pin_arrival $clock_pin [lindex $root 0]]
+    if {![dict exists $arrivals slow] || ![dict exists $arrivals fast]} { error "no slow and fast clock arrival at $label/CLK" }
+
+    # Take the net with the smallest advance that clears the miss
+    set need [expr {$miss + $margin}]
+    set best ""
+    set best_advance Inf
+    lassign [clock_center $inst] x y
+    foreach candidate $candidates {
+      lassign $candidate net net_x net_y
+      if {$net eq $own || abs($net_x - $x) + abs($net_y - $y) > $reach * $dbu} continue
+      if {[clock_sink_count $net] >= $clock_fanout_limit} continue
+      if {![dict exists $roots $net]} { dict set roots $net [clock_net_root $net] }
+      if {[dict get $roots $net] ne $root} continue
+      if {![dict exists $times $net]} { dict set times $net [clock_net_arrival $net [lindex $root 0]] }
+      set net_times [dict get $times $net]
+      if {![dict exists $net_times slow] || ![dict exists $net_times fast]} continue
+      set advance [expr {([dict get $arrivals slow] - [dict get $net_times slow]) * 1e9}]
+      set fast_advance [expr {([dict get $arrivals fast] - [dict get $net_times fast]) * 1e9}]
+      if {$advance < $need || $advance > $input_room - $margin || $fast_advance > $output_room - $margin} continue
+      if {$advance < $best_advance} {
+        set best $net
+        set best_advance $advance
+      }
+    }
+    if {$best eq ""} {
+      puts [format "eco: %s misses by %.3f ns, no clock net in reach advances it within %.3f ns of input room and %.3f ns of hold" \
+        $label $miss $input_room $output_room]
+      continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect $best
+    prune_clock_net $own
+    puts [format "eco: %s misses by %.3f ns, moved to the net of %s, %.3f ns earlier at slow (input room %.3f ns, hold %.3f ns)" \
+      $label $miss [[[clock_driver $best] getInst] getName] $best_advance $input_room $output_room]
+    incr moved
+  }
+  return $moved
+}

@@ -4,13 +4,11 @@ set_thread_count $threads
 read_db $::env(EXTRACT_DB)
 
 # Extract once, then scale the capacitance for each corner as sign-off does
+# adjust_rc scales the extracted values, not the last adjusted ones, so each corner gets its own factor.
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $extraction_rules
-set applied 1.0
 foreach {corner scale} {typ 1.0 slow 1.12 fast 0.88} {
-  set factor [expr {$scale / $applied}]
-  adjust_rc -cc_factor $factor -gndc_factor $factor
-  set applied $scale
+  adjust_rc -cc_factor $scale -gndc_factor $scale
   write_spef $::env(EXTRACT_PREFIX)_$corner.spef
   puts "wrote $::env(EXTRACT_PREFIX)_$corner.spef"
 }
