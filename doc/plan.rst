@@ -305,23 +305,35 @@ Repair after routing
 The stages before routing judge wires by estimate, so stepping A ends with a
 repair stage on the routed database (``make eco``, ``flow/eco.tcl``). It
 extracts parasitics at the three corners as sign-off does, in a session of its
-own, and reads them back. In stepping A it then reworks the clock leaves: an
-SRAM clock pin that arrives after its read registers moves to an earlier clock
-net within 300 um, a leaf whose register pins see more than 140 ps at the
-typical corner is split by an ``sg13g2_buf_8`` at its far group, and a port
-register more than 350 ps from the mean arrival at any corner moves to a clock
-net within 120 um that brings it nearest the mean (``flow/eco_clock.tcl``).
+own, and reads them back before the constraints, so that the port budgets take
+their reference register on extracted wires. In stepping A it then reworks the
+clock leaves: an SRAM clock pin that arrives after its read registers moves to
+an earlier clock net within 300 um, a leaf whose register pins see more than
+135 ps at the typical corner is split by an ``sg13g2_buf_8`` at its far group,
+and a port register more than 350 ps from the mean arrival at any corner moves
+to a clock net within 120 um that brings it nearest the mean
+(``flow/eco_clock.tcl``).
 
-The data-path repair adds no buffer on a long net, because a new net has no
-extracted wire and a buffer sized for none broke setup once routed. Drivers of
-pins over their transition or capacitance limits are upsized. Delay cells
-that the repair before routing left on failing setup paths are taken out,
-setup repair only resizes and swaps pins, and hold repair places delay cells
-at their loads, where the new nets are short. Only nets whose pins
-changed, moved or changed size are routed again, with unchanged cells locked in
-legalization. A second round, and a third while setup or hold still fails,
-repeats the repair on the new routes' parasitics, and the stage lists every
-added, resized, moved and removed cell.
+Each round of stepping A also clocks the launch registers of failing setup
+paths earlier. A register moves to an ungated clock net within 150 um that
+arrives earlier by its worst miss plus 50 ps, provided its own input paths
+keep 50 ps at the slow corner after the move and its hold paths keep 50 ps at
+the fast corner. Hold paths into endpoints with more than 1 ns of setup slack,
+such as the scan path to the next register of a chain, are left to the hold
+repair.
+
+The data-path repair upsizes the drivers of pins over their transition or
+capacitance limits. Where a driver is already at its largest size, or is a
+flop that stepping B keeps, an ``sg13g2_buf_8`` is added: beside the driver
+when the loads lie within 100 um of it, otherwise halfway to the loads'
+centroid, taking the loads nearer to it than to the driver. Delay cells that
+the repair before routing left on failing setup paths are taken out, setup
+repair only resizes and swaps pins, and hold repair places delay cells at
+their loads, where the new nets are short. Only nets whose pins changed, moved
+or changed size are routed again, with unchanged cells locked in legalization.
+A second round, and a third while setup or hold still fails, repeats the
+repair on the new routes' parasitics, and the stage lists every added,
+resized, moved and removed cell.
 
 Stepping B runs the same stage with its own constraints, keeps every flop's
 size and leaves the clock tree as stepping A built it.

@@ -213,15 +213,19 @@ proc restore_flops {} {
 # Hold repair before routing puts delay cells where a hold path meets a setup path, on a register's
 # fanout net too, and they cost a failing path up to 1.2 ns at the slow corner. The hold repair that
 # follows puts delay back at the loads that need it, within the setup slack.
+# Cells that this stage added stay. A second round that took delay cells off crashed the global router
+# (signal 11) in one trial, while the same round started from its saved database did not, which points at
+# nets that an earlier round of the same session had made.
 proc remove_setup_delay_cells {} {
-  global block
+  global block masters
   set cells [dict create]
   foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       if {[$pin instance] eq "NULL"} continue
       set inst [sta::sta_to_db_inst [$pin instance]]
-      if {$inst ne "NULL" && [string match sg13g2_dlygate* [[$inst getMaster] getName]]} { dict set cells $inst 1 }
+      if {$inst eq "NULL" || ![dict exists $masters [$inst getName]]} continue
+      if {[string match sg13g2_dlygate* [[$inst getMaster] getName]]} { dict set cells $inst 1 }
     }
   }
   set removed 0
