@@ -443,7 +443,8 @@ extract_corners ${output_stage}_round_1
 eco_report "after round 1" $build/${output_stage}_round_1
 
 # Rounds 2 and 3: sizes, setup and hold again on the new routes' parasitics
-# The new cells of a round were sized without their wires. A third round runs only while setup or hold fails.
+# The new cells of a round were sized without their wires. A third round runs only while setup or hold fails
+# or a pin is over its transition or capacitance limit.
 set last_round 3
 for {set round 2} {$round <= $last_round} {incr round} {
   lassign [round_state] round_masters round_signatures
@@ -456,8 +457,15 @@ for {set round 2} {$round <= $last_round} {incr round} {
   extract_corners ${output_stage}_round_$round
   set setup_slack [get_property [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0] slack]
   set hold_slack [get_property [lindex [find_timing_paths -path_delay min -sort_by_slack -group_path_count 1] 0] slack]
-  puts [format "eco: after round %d: worst setup %.3f ns, worst hold %.3f ns" $round $setup_slack $hold_slack]
-  if {$setup_slack >= 0 && $hold_slack >= 0} break
+  set violators 0
+  foreach corner {slow typ fast} {
+    foreach check {max_slew max_capacitance} {
+      incr violators [lindex [corner_violators $corner $check $build/${output_stage}_round_${round}_${check}_$corner.rpt] 0]
+    }
+  }
+  puts [format "eco: after round %d: worst setup %.3f ns, worst hold %.3f ns, %d pins over transition or capacitance limits" \
+    $round $setup_slack $hold_slack $violators]
+  if {$setup_slack >= 0 && $hold_slack >= 0 && $violators == 0} break
 }
 
 # List touched cells

@@ -5,11 +5,11 @@ mta,core_area_um2,6.45925e+06
 mta,die_area_um2,6.63371e+06
 mta,excepted_endpoints,10782
 mta,exceptions,10
-mta,hold_slack_ns,0.005124
+mta,hold_slack_ns,0.051908
 mta,max_delays_ns,48.333
 mta,period_ns,8.333
 mta,power_mw,125.941
-mta,setup_slack_ns,-0.169408
+mta,setup_slack_ns,0.037616
 mta,synth_cells,105940
 mta,timed_endpoints,53036
 mta,wire_length_um,4.81461e+06
