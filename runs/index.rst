@@ -145,3 +145,21 @@ the 1.788 mm2 of macros.
      - 0
      - clean
      - 1.308 after the clock trees
+   * - `15 <15-launch-clocks.rst>`_
+     - 67b5ee0, depth 16 (frozen)
+     - Fresh clone, make signoff: routed, repair stage with earlier launch clocks, whole sign-off of both steppings; stepping A SIGNOFF PASS, stepping B without a verdict (machine stopped during its sign-off)
+     - +0.038 (sign-off)
+     - 0
+     - +0.052
+     - 0
+     - clean
+     - 1.308 after the clock trees
+   * - `16 <16-release.rst>`_
+     - 67b5ee0, depth 16 (frozen)
+     - Fresh clone at 56b11fb, make signoff of both steppings: SIGNOFF PASS for stepping A and stepping B
+     - +0.038 (A), +0.043 (B)
+     - 0
+     - +0.052 (A), +0.051 (B, 60 ps)
+     - 0
+     - clean
+     - 1.308 after the clock trees
