@@ -19,11 +19,11 @@ mta_b,core_area_um2,6.45925e+06
 mta_b,die_area_um2,6.63371e+06
 mta_b,excepted_endpoints,10798
 mta_b,exceptions,10
-mta_b,hold_slack_ns,-0.001021
+mta_b,hold_slack_ns,0.050584
 mta_b,max_delays_ns,48.333
 mta_b,period_ns,8.333
 mta_b,power_mw,125.941
-mta_b,setup_slack_ns,0.027013
+mta_b,setup_slack_ns,0.042613
 mta_b,synth_cells,105940
 mta_b,timed_endpoints,53044
 mta_b,wire_length_um,4.80826e+06
