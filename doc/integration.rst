@@ -47,10 +47,13 @@ the PDU inputs may arrive up to 2.9 ns after the clock edge, and the event
 outputs must be captured 3.3 ns before it. Drive every input with at least the
 strength of ``sg13g2_buf_2``, and keep each output's load near 10 fF.
 
-The top's clock tree must allow for the block's insertion delay. In run 14 the
-``clk_core`` registers see the clock a mean 3.00 ns after the
+The top's clock tree must allow for the block's insertion delay. In run 16
+stepping A's ``clk_core`` registers see the clock a mean 3.00 ns after the
 ``clk_core`` pin at the slow corner, 1.94 ns at the typical corner and
-1.33 ns at the fast corner.
+1.33 ns at the fast corner, and its ``clk_ring`` registers 1.37, 0.88 and
+0.59 ns after the ``clk_ring`` pin. Stepping B's are 2.99, 1.94 and 1.33 ns
+for ``clk_core`` and 1.32, 0.85 and 0.57 ns for ``clk_ring``. Each stepping's
+Liberty views are written from its own layout.
 
 Steppings
 ---------
@@ -71,20 +74,20 @@ that keeps the clock tree, the SRAMs and every flop in place.
      - 40 ps
      - 1.2 ns
      - ``build/flow/handoff`` (``make views``)
-     - Routed, repaired on extracted parasitics and run through the whole
-       sign-off (run 14). Not signed off: setup -0.169 ns on 23 endpoints and
-       2 pins at 1.476 ns against 1.2 ns; hold, clocks, DRC and LVS pass
+     - Signed off (run 16): setup +0.038 ns at the slow corner, hold
+       +0.052 ns at the fast corner, no pin over 1.2 ns, port skew 0.342 ns,
+       clock pin slew 120.7 ps
    * - B
      - 60 ps
      - 0.8 ns
      - ``build/flow/b/handoff`` (``make views-b``)
-     - Repaired by ECO on stepping A's final database and run through the
-       whole sign-off (run 14). Not signed off: setup -0.159 ns on 21
-       endpoints, output hold -0.017 ns at ``event_data[60]``, 461 pins over
-       0.8 ns, clock pin slew 151 ps at two pins; 0.32% of the instances
-       touched, frozen checks, DRC and LVS pass
+     - Signed off (run 16): setup +0.043 ns at the slow corner, hold
+       +0.051 ns at the fast corner with 60 ps of uncertainty, no pin over
+       0.8 ns, port skew 0.346 ns, clock pin slew 118.4 ps, 0.59% of the
+       instances touched by the ECO
 
-Each stepping's SDC is in its views folder. Stepping B's adds
+Each stepping's views folder holds the flow's SDC (``mta.sdc``) and one for
+each mode (``mta_func.sdc``, ``mta_shift.sdc``). Stepping B's add
 ``constraints/stepping_b.sdc`` to stepping A's constraints.
 
 Power

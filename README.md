@@ -10,7 +10,7 @@ valid/ready link. The block is one flat level in IHP SG13G2 at 120 MHz with 14
 SRAM macros. Stepping A is implemented first; stepping B tightens hold and
 transition margins by an ECO on stepping A's routed database.
 
-![Routed layout, run 14](runs/14-routed.png)
+![Routed layout, run 16](runs/16-routed.png)
 
 The L-shaped outline leaves the northeast notch to the host-interface
 neighbor. The boxes are the SRAMs, arranged along the event pipeline: CAN
@@ -18,74 +18,85 @@ receivers in the west strip beside their pins, the map column and beside it
 the correlator between its two route banks at the notch, the three timing
 stacks along the south with the arrival stack nearest the correlator, and the
 event banks at the southeast under the event pins.
-`runs/14-final-units.png` colours the cells by unit.
+`runs/16-final-units.png` colours the cells by unit.
 
 ## Status
 
-Run 14 is `make signoff` in a fresh clone with an empty `build/` (flow and
-checks of commit b9dfdb9, RTL of 67b5ee0; `runs/14-repair-stage.rst` says how
-the clone was moved forward). Neither stepping is signed off.
+Both steppings are signed off. Run 16 is `make signoff` in a fresh clone of
+commit 56b11fb with an empty `build/`, one command with nothing changed while
+it ran (RTL of 67b5ee0; `runs/16-release.rst` gives the details). Every
+figure below comes from run 16 unless its source says otherwise. The release
+`v1.1` is tagged on the commit that records it.
 
-Stepping A: `SIGNOFF FAIL` with 25 checks passed. Setup misses by 0.169 ns on
-23 endpoints and two pins break the 1.2 ns transition limit. Every other
-check of the sign-off command passed, among them hold at every corner, port
-skew, clock pin slew, equivalence, gate-level simulation, mutants, IR, DRC
-and LVS. The clocks and record checks failed only on bookkeeping: pending
-rows for misses that run 14 closed, and figures recorded from run 12. Both
-have been renewed since.
+Stepping A: `SIGNOFF PASS` with 29 checks passed, among them setup, hold and
+output hold at every corner and mode, transition, capacitance, port skew,
+clock pin slew, equivalence, gate-level simulation, bench, coverage, mutants,
+IR, power, DRC, LVS and the record. The project's own checks passed on its
+layout: scan flush, reset from an unknown start, hold-buffer share and no
+TopMetal2.
 
-Stepping B: `SIGNOFF FAIL` with 26 checks passed, among them frozen ports,
-pins, outline, clock tree and logic, equivalence, RTL comparison, gate-level
-simulation, DRC and LVS. It keeps stepping A's setup miss (-0.159 ns on 21
-endpoints), misses output hold with 60 ps by 0.017 ns at two output endpoints,
-and leaves 461 pins over 0.8 ns and two clock pins at 151 ps. Its record
-check failed because `runs/signoff.csv` had no row for stepping B yet; the row
-has been recorded since. The release `v1.0` is tagged on this state, with
-these misses open.
+Stepping B: `SIGNOFF PASS` with 30 checks passed, the same as stepping A's
+plus `frozen` (ports, pins, pin order, outline, clock tree and logic of
+stepping A's final database). Its own checks passed on its layout: touched
+instances, hold-buffer share, scan flush, reset from an unknown start and no
+TopMetal2.
 
-Run 14 put the post-route repair stage into stepping A's chain. The stage
-works on parasitics extracted as sign-off extracts them, adds no buffer on a
-long net, takes delay cells off failing setup paths, and in stepping A moves
-SRAM clock pins ahead of their read registers, splits slow clock leaves and
-moves port registers to clock nets near the mean arrival. It took the routed
-database from -1.160 ns of setup on 76 endpoints, -0.195 ns of hold and
-49 pins over 1.2 ns to the figures below, touching 288 cells.
+Run 15 changed only the repair stage after routing, and run 16 repeated
+run 15's flow at one commit. In stepping A the stage clocks the launch
+registers of failing setup paths earlier where their own input paths have
+room (run 14's 23 failing endpoints all started at one SRAM read
+register on a late trunk branch), and in both steppings it buffers nets whose
+driver is at its largest size or is a flop that stepping B keeps. It also
+reads the constraints after its extraction, so that the port budgets'
+reference register is picked on extracted wires, and scales the fast
+corner's capacitance by 0.88 as sign-off does (it had used 0.786).
 
 | Target (specification) | Required | Measured | Source |
 |---|---|---|---|
-| `clk_core` setup at the slow corner | 8.333 ns, slack >= 0 | -0.169 ns, 23 of 21,322 endpoints, TNS -1.54 ns | run 14 |
-| Hold, 40 ps uncertainty | slack >= 0 | met at every corner and mode, output hold met | run 14 |
-| Throughput | >= 875 events per 1000 cycles | 875 | run 14, bench run `workload` |
-| Max transition | 1.2 ns | 2 pins over at the slow corner (1.476 ns) and typical (1.282 ns) | run 14 |
-| Capacitance | Liberty's limits | no pin over | run 14 |
-| Clock pin slew at the typical corner | 150 ps | 143.6 ps worst, no pin over | run 14 |
-| Skew at port registers | 0.5 ns from the mean | 0.342 ns at slow, 0.249 ns typical, 0.199 ns fast; no register over | run 14 |
-| Hold buffers | < 10% of cell area | 3.25% (2,665 cells) | run 14, `make hold-share` |
-| No TopMetal2 shape | none | none, widest TopMetal1 shape 2.2 um | run 14, `make topmetal2` |
-| Scan flush, reset from an unknown start | every chain, no unknown control output | 16 chains flushed on the final netlist; no unknown output in 1,021 cycles | run 14, `make scan-flush`, `make reset-x` |
-| Starting utilization on the L | 53% | 53.16% | run 14 |
-| Outline | 6.57 to 6.64 mm2 | 3879.36 x 1710 um L, 6.63 mm2 bounding box | run 14 |
-| Static IR drop | <= 3% per rail | 0.25% (2.95 mV) on VSS, 0.19% on VDD, fed only where assumed chip TopMetal2 straps cross the block's straps | run 14 |
-| Power (workload, typical corner) | reported | 125.9 mW | run 14 |
-| DRC, LVS | clean | clean | run 14 |
-| Size | about 32,000 cells, 14 SRAMs | 50,908 logic cells (105,940 out of synthesis with ABC's buffers); 14 SRAMs | run 14 |
+| `clk_core` setup at the slow corner | 8.333 ns, slack >= 0 | +0.038 ns | run 16 |
+| Hold, 40 ps uncertainty | slack >= 0 | +0.052 ns at the fast corner, met at every corner and mode, output hold met | run 16 |
+| Throughput | >= 875 events per 1000 cycles | 875 | run 16, bench run `workload` |
+| Max transition | 1.2 ns | no pin over, worst 1.173 ns at the slow corner | run 16 |
+| Capacitance | Liberty's limits | no pin over | run 16 |
+| Clock pin slew at the typical corner | 150 ps | 120.7 ps worst | run 16 |
+| Skew at port registers | 0.5 ns from the mean | 0.342 ns at slow, 0.248 ns typical, 0.197 ns fast; no register over | run 16 |
+| Hold buffers | < 10% of cell area | 3.28% (2,686 cells) | run 16, `make hold-share` |
+| No TopMetal2 shape | none | none, widest TopMetal1 shape 2.2 um | run 16, `make topmetal2` |
+| Scan flush, reset from an unknown start | every chain, no unknown control output | 16 chains flushed on the final netlist; no unknown output in 1,021 cycles | run 16, `make scan-flush`, `make reset-x` |
+| Starting utilization on the L | 53% | 53.16% | run 16 |
+| Outline | 6.57 to 6.64 mm2 | 3879.36 x 1710 um L, 6.63 mm2 bounding box | run 16 |
+| Static IR drop | <= 3% per rail | 0.25% (2.95 mV), fed only where assumed chip TopMetal2 straps cross the block's straps | run 16 |
+| Power (workload, typical corner) | reported | 125.9 mW, 66.3 mW of it in the clock | run 16 |
+| DRC, LVS | clean | clean | run 16 |
+| Size | about 32,000 cells, 14 SRAMs | 50,908 logic cells (105,940 out of synthesis with ABC's buffers); 14 SRAMs | run 16 |
 | Correlator depth | 16 to 28 | 16 | run 02 |
-| Bench coverage | 90% of lines and branches | 99.25% of lines, 98.64% of branches | run 14 |
-| Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 18 of 20 | run 14 |
+| Bench coverage | 90% of lines and branches | 99.25% of lines, 98.64% of branches | run 16 |
+| Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 18 of 20 | run 16 |
 
 Stepping B (margins 60 ps hold, 0.8 ns transition; `signoff/mta_b.toml`):
 
-| Target | Required | Measured | Source |
+| Target (specification) | Required | Measured | Source |
 |---|---|---|---|
-| Setup at the slow corner | slack >= 0 | -0.159 ns, 21 of 21,322 endpoints | run 14, stepping B |
-| Hold, 60 ps uncertainty | slack >= 0 | met at every corner; output hold -0.017 ns at 2 of 91 outputs (`event_data[60]`) at the fast corner | run 14, stepping B |
-| Max transition | 0.8 ns | 461 pins over at slow (worst 1.484 ns), 5 at typical, 3 at fast | run 14, stepping B |
-| Clock pin slew at the typical corner | 150 ps | 151.05 ps, 2 of 10,143 pins over | run 14, stepping B |
-| Skew at port registers | 0.5 ns from the mean | met | run 14, stepping B |
-| Touched instances | <= 5% | 241 of 74,719 (0.32%), no flop or SRAM changed | run 14, `make eco-changes` |
-| Hold buffers | < 10% of cell area | 3.30% (2,706 cells) | run 14, `make hold-share` |
-| Frozen ports, pins, outline, clock tree, logic; equivalence | unchanged, equal | passed | run 14, stepping B |
-| DRC, LVS | clean | clean | run 14, stepping B |
+| `clk_core` setup at the slow corner | 8.333 ns, slack >= 0 | +0.043 ns | run 16 |
+| Hold, 60 ps uncertainty | slack >= 0 | +0.051 ns at the fast corner, +0.097 typical, +0.183 slow, met in both modes, output hold met | run 16 |
+| Max transition | 0.8 ns | no pin over, worst 0.798 ns at the slow corner | run 16 |
+| Capacitance | Liberty's limits | no pin over | run 16 |
+| Clock pin slew at the typical corner | 150 ps | 118.4 ps worst | run 16 |
+| Skew at port registers | 0.5 ns from the mean | 0.346 ns at slow | run 16 |
+| Clock tree, SRAMs and flops | kept as in stepping A | kept: `frozen` passed, no flop or SRAM moved or resized | run 16, `make eco-changes` |
+| Touched instances | <= 5% | 0.59% (439 of 74,742: 288 added, 151 resized) | run 16, `make eco-changes` |
+| Hold buffers | < 10% of cell area | 3.32% (2,736 cells) | run 16, `make hold-share` |
+| No TopMetal2 shape, scan flush, reset from an unknown start | as stepping A | passed | run 16 |
+| Static IR drop | <= 3% per rail | 0.25% (2.96 mV) | run 16 |
+| Power (workload, typical corner) | reported | 126.0 mW, 66.3 mW of it in the clock | run 16 |
+| DRC, LVS, equivalence to the frozen RTL | clean, equal | clean, equal | run 16 |
+
+## Releases
+
+| Tag | Commit | Run | Verdicts |
+|---|---|---|---|
+| `v1.1` | the commit that records run 16 | 16 | Stepping A and stepping B `SIGNOFF PASS` |
+| `v1.0` | 6e56c76 | 14 | Stepping A `SIGNOFF FAIL` (setup -0.169 ns on 23 endpoints, two pins over 1.2 ns), stepping B `SIGNOFF FAIL` (the same setup miss, output hold -0.017 ns, 461 pins over 0.8 ns) |
 
 ## RTL freeze
 
@@ -135,33 +146,30 @@ inputs changes.
 
 ## Open items
 
-- Setup of stepping A misses by 0.169 ns on 23 endpoints (run 14), all from
-  the read registers of `u_timing_unit.u_arrival_low` into the forward-state
-  arithmetic. Those registers hang on a trunk branch whose three repeaters
-  drive long wires at about 0.4 ns each, while the capture registers sit on a
-  branch of 0.15 to 0.22 ns repeaters: the trunk is balanced in length, not
-  in load. The repair stage recovered 1 ns on these paths by resizing and by
-  taking off delay cells, but it adds no repeater and does not rebalance the
-  trunk.
-- Two pins of one long net break the 1.2 ns transition limit (1.476 ns at the
-  slow corner, 1.282 ns typical). Its driver is already `sg13g2_buf_16`, so
-  the net needs a repeater, which the repair stage does not add.
-- Stepping B keeps stepping A's setup miss (-0.159 ns on 21 endpoints) and
-  leaves 461 pins over 0.8 ns at the slow corner. Those nets are driven by
-  flops, which stepping B keeps at their size, or by drivers already at the
-  largest size of their family; a buffer right behind the driver, which keeps
-  the net's extracted wire, would serve both and is not written yet. Two
-  output endpoints (worst `event_data[60]`) miss output hold with 60 ps by
-  0.017 ns: the repair stage's
-  three-corner session read them 48 ps more optimistic than sign-off, which
-  times one corner at a time. Clock pin slew is 1 ps over the limit at two
-  pins of stepping A's tree, which read under 150 ps in stepping A.
-- `make views` writes stepping A's views with one SDC, the flow's; stepping B's
-  views hold one for each mode, as the hand-off asks of both.
-- The clock trees meet the port skew and clock pin slew limits only after the
-  repair stage, whose clock steps moved 110 of the 302 port registers and two
-  SRAM clock pins onto other clock nets of their own clock (run 14). The tree
-  stage alone left 0.702 ns of port skew at the slow corner once extracted.
+- The kit's antenna deck, with the diode credit taken from drivers that only
+  a higher metal joins, was run by hand on both steppings' GDS of run 16. It
+  flags nine gates, the same in both, and four of them are over the ratio of
+  220 that may stand: the SRAM address inputs `u_jitter` `A_ADDR[5]` (271.1),
+  `u_arrival_high` `B_ADDR[2]` (236.8), `u_arrival_low` `B_ADDR[2]` (228.0)
+  and `u_arrival_high` `B_ADDR[6]` (223.6), all on nets that carry one address
+  to several SRAMs of the timing unit. The flow's antenna repair takes the
+  SRAM's gate area from its LEF and finds nothing there; the sign-off antenna
+  and DRC checks passed. The deck is not part of `make signoff`.
+- Stepping B's worst transition is 0.798 ns against 0.8 ns (`_136241_/B1`,
+  slow corner), and stepping A's 1.173 ns against 1.2 ns, at the gate input
+  of a clone of correlator entry 5's clock gate.
+- Stepping A's setup closes only in the repair stage after routing, which
+  clocks 21 launch registers earlier, among them the SRAM read register
+  `u_timing_unit.u_arrival_low.read_data[4]` by 0.379 ns. The cause lies in
+  the clock tree: its trunk is balanced by length rather than load, so the
+  branch to that register arrives 1.74 ns after the capture registers'. The
+  tree stage alone leaves 0.702 ns of port skew at the slow corner once
+  extracted; the repair stage's clock steps move 110 of the 302 port
+  registers and two SRAM clock pins onto other clock nets of their own clock.
+- The repair stage picks the port budgets' reference register over three
+  corners in one session, where sign-off picks it at one corner. On run 14's
+  stepping B database this read `event_data[60]`'s output hold 6 ps more
+  optimistic than sign-off; the hold repair's 50 ps margin covers it.
 - Mutants: 26 of 30 over all modules (bar 26) and 18 of 20 in control logic,
   on the draw of run 14's RTL. The four survivors over all modules need a
   2^34-cycle timestamp, a jitter deviation of 2 to 4 million cycles (about
@@ -177,4 +185,5 @@ inputs changes.
   from random starts are gate-level only.
 - The block is about 50,000 logic cells at the smallest accepted correlator
   depth, against the 32,000 planned; the plan gives the reasons by unit.
-- CI took 18 minutes in a fresh clone with an empty home (commit 890ac74), most of it in the mutants and the flow through global placement.
+- CI took 25 minutes in a fresh clone with an empty home (commit 56b11fb),
+  most of it in the mutants and the flow through global placement.
