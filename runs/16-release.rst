@@ -145,29 +145,30 @@ Strict antenna deck
 The kit's antenna deck, with the diode credit taken away from drivers that
 only a higher metal joins, was run by hand on both final GDS files (about 20
 minutes each, outside ``make signoff``). It flags the same nine gates in both
-steppings. Eight are address inputs inside SRAMs, on nets that drive the same
-address into two or three SRAMs, and one is a hold delay cell's input in the
-correlator. Four of them are over the ratio of 220 that may stand:
+steppings. Eight are address inputs of the timing unit's SRAMs, traced from
+each gate through the macro's layout to its pin, and one is a hold delay
+cell's input in the correlator. Four are over the ratio of 220 that may
+stand:
 
 .. list-table::
    :header-rows: 1
 
    * - Pin
      - Cumulative ratio
-   * - ``u_timing_unit.u_jitter.u_macro/A_ADDR[5]``
+   * - ``u_timing_unit.u_jitter.u_macro/A_ADDR[4]``
      - 271.1
-   * - ``u_timing_unit.u_arrival_high.u_macro/B_ADDR[2]``
-     - 236.8
-   * - ``u_timing_unit.u_arrival_low.u_macro/B_ADDR[2]``
-     - 228.0
    * - ``u_timing_unit.u_arrival_high.u_macro/B_ADDR[6]``
+     - 236.8
+   * - ``u_timing_unit.u_arrival_low.u_macro/B_ADDR[7]``
+     - 228.0
+   * - ``u_timing_unit.u_arrival_high.u_macro/B_ADDR[8]``
      - 223.6
 
-The other five read 202.3 to 215.5. The flow's own antenna check and repair,
-which take the SRAM pins' gate area from the SRAM's LEF, found no violation
-on these nets, and the sign-off antenna and DRC checks passed. The four pins
-stay open; the fix is a diode beside each SRAM address pin of a long net, or
-gate areas for the router that match the layout, in a later run.
+The other five read 202.3 to 215.5 (``u_jitter`` ``B_ADDR[4]``, ``A_ADDR[7]``
+and ``B_ADDR[8]``, ``u_counts`` ``B_ADDR[8]``, and ``hold32696/A``). The sign-off
+antenna and DRC checks passed, and the flow's antenna check found nothing on
+these nets. Run 17 gives the cause and a trial of the fix; the four pins stay
+open in this release.
 
 What was not run
 ----------------

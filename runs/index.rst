@@ -163,3 +163,12 @@ the 1.788 mm2 of macros.
      - 0
      - clean
      - 1.308 after the clock trees
+   * - `17 <17-sram-diodes-trial.rst>`_
+     - 67b5ee0, depth 16 (frozen)
+     - Trial on run 16's routed database: repair stage with diodes beside SRAM address pins, final GDS and the strict antenna deck (not signed off)
+     - +0.051 (stage)
+     - 0
+     - +0.029 (stage)
+     - 0
+     - not run
+     - 1.308 after the clock trees

@@ -149,12 +149,15 @@ inputs changes.
 - The kit's antenna deck, with the diode credit taken from drivers that only
   a higher metal joins, was run by hand on both steppings' GDS of run 16. It
   flags nine gates, the same in both, and four of them are over the ratio of
-  220 that may stand: the SRAM address inputs `u_jitter` `A_ADDR[5]` (271.1),
-  `u_arrival_high` `B_ADDR[2]` (236.8), `u_arrival_low` `B_ADDR[2]` (228.0)
-  and `u_arrival_high` `B_ADDR[6]` (223.6), all on nets that carry one address
-  to several SRAMs of the timing unit. The flow's antenna repair takes the
-  SRAM's gate area from its LEF and finds nothing there; the sign-off antenna
-  and DRC checks passed. The deck is not part of `make signoff`.
+  220 that may stand: the SRAM address inputs `u_jitter` `A_ADDR[4]` (271.1),
+  `u_arrival_high` `B_ADDR[6]` (236.8), `u_arrival_low` `B_ADDR[7]` (228.0)
+  and `u_arrival_high` `B_ADDR[8]` (223.6). OpenROAD's antenna check starts
+  the ratio at the SRAM pin and leaves out the macro's own Metal1 and Metal2
+  behind it (the LEF's ANTENNAMAXAREACAR, 45 to 82 on the address pins), so it
+  reads these nets under 200. The sign-off antenna and DRC checks passed. A
+  diode beside each SRAM address pin whose net reaches Metal4 cleared all
+  eight SRAM gates in a trial on run 16's database (run 17), but it is not in
+  the flow yet, and the deck is not part of `make signoff`.
 - Stepping B's worst transition is 0.798 ns against 0.8 ns (`_136241_/B1`,
   slow corner), and stepping A's 1.173 ns against 1.2 ns, at the gate input
   of a clone of correlator entry 5's clock gate.
