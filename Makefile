@@ -88,10 +88,10 @@ $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.inputs
 	@grep -E "corner worst|^tns|hold buffers|later than" $(BUILD_DIR)/cts.log
 
 $(BUILD_DIR)/global.inputs: FORCE
-	@$(STAMP) $@ $(BUILD_DIR)/cts.odb flow/global_route.tcl $(SETTINGS) $(CONSTRAINTS)
+	@$(STAMP) $@ $(BUILD_DIR)/cts.odb flow/global_route.tcl flow/sram_diodes.tcl $(SETTINGS) $(CONSTRAINTS)
 
 $(BUILD_DIR)/routed.inputs: FORCE
-	@$(STAMP) $@ $(BUILD_DIR)/global.odb flow/detail_route.tcl $(SETTINGS) $(CONSTRAINTS)
+	@$(STAMP) $@ $(BUILD_DIR)/global.odb flow/detail_route.tcl flow/sram_diodes.tcl $(SETTINGS) $(CONSTRAINTS)
 
 $(BUILD_DIR)/global.inputs: $(BUILD_DIR)/cts.odb
 $(BUILD_DIR)/routed.inputs: $(BUILD_DIR)/global.odb
@@ -112,7 +112,7 @@ ECO_STAGE ?= eco
 ECO_SDC ?=
 ECO_CLOCKS ?= 1
 ECO_KEEP_FLOPS ?= 0
-ECO_SCRIPTS := flow/eco.tcl flow/eco_report.tcl flow/eco_extract.tcl flow/eco_clock.tcl
+ECO_SCRIPTS := flow/eco.tcl flow/eco_report.tcl flow/eco_extract.tcl flow/eco_clock.tcl flow/sram_diodes.tcl
 export ECO_INPUT ECO_STAGE ECO_SDC ECO_CLOCKS ECO_KEEP_FLOPS
 eco: $(BUILD_DIR)/$(ECO_STAGE).odb
 
@@ -213,13 +213,13 @@ ci-checks-selftest: place
 
 # Continuous integration: the sign-off command on the sources, the flow through
 # global placement with its checks, early sign-off on the placed database, and
-# the floorplan and CI checks seen to fail on bad inputs
+# the floorplan, CI and strict antenna checks seen to fail on bad inputs
 ci:
 	signoff run signoff/mta.toml --only lock,design,bench,coverage,mutants -j 8
 	$(MAKE) ci-flow
 	signoff run signoff/mta.toml --early $(BUILD_DIR)/placed.odb -j 8
-	$(MAKE) check-floorplan-selftest ci-checks-selftest
-	@echo "ci: 5 passed, 0 failed"
+	$(MAKE) check-floorplan-selftest ci-checks-selftest strict-antenna-selftest
+	@echo "ci: 6 passed, 0 failed"
 
 # Sign-off: the signoff command and the project's own checks on the final layout
 # Every check runs, and the target fails at the end if any of them failed.
@@ -231,8 +231,8 @@ HOLD_DB ?= $(BUILD_DIR)/final.odb
 GDS ?= $(BUILD_DIR)/final.gds
 export PYTHON_EXE ?= python3
 
-.PHONY: signoff signoff-a power-sources scan-flush reset-x hold-share topmetal2
-.PHONY: signoff-selftest scan-flush-selftest reset-x-selftest hold-share-selftest topmetal2-selftest
+.PHONY: signoff signoff-a power-sources scan-flush reset-x hold-share topmetal2 strict-antenna
+.PHONY: signoff-selftest scan-flush-selftest reset-x-selftest hold-share-selftest topmetal2-selftest strict-antenna-selftest
 
 # Supply feed points for static IR drop, written into signoff/mta.power.toml from the final database
 power-sources: $(BUILD_DIR)/final.odb
@@ -246,12 +246,15 @@ signoff:
 	@echo "sign-off: no check failed in either stepping, see the signoff verdicts above"
 
 signoff-a: final views power-sources
-	@failed=""; \
+	@failed=""; mkdir -p $(CHECK_DIR); \
+	$(MAKE) --no-print-directory strict-antenna GDS=$(BUILD_DIR)/final.gds ANTENNA_DB=$(BUILD_DIR)/final.odb \
+		> $(CHECK_DIR)/strict_antenna.log 2>&1 & antenna=$$!; \
 	signoff run signoff/mta.toml -j $(SIGNOFF_JOBS) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory scan-flush SCAN_DB=$(BUILD_DIR)/final.odb || failed="$$failed scan-flush"; \
 	$(MAKE) --no-print-directory reset-x || failed="$$failed reset-x"; \
 	$(MAKE) --no-print-directory hold-share HOLD_DB=$(BUILD_DIR)/final.odb || failed="$$failed hold-share"; \
 	$(MAKE) --no-print-directory topmetal2 GDS=$(BUILD_DIR)/final.gds || failed="$$failed topmetal2"; \
+	wait $$antenna || failed="$$failed strict-antenna"; grep -E "^(strict antenna|STRICT)" $(CHECK_DIR)/strict_antenna.log; \
 	if [ -n "$$failed" ]; then echo "stepping A sign-off failed:$$failed"; exit 1; fi; \
 	echo "stepping A sign-off: no check failed, see the signoff verdict above"
 
@@ -272,10 +275,15 @@ hold-share:
 topmetal2:
 	$(PYTHON_EXE) scripts/topmetal2.py $(GDS)
 
+# Strict antenna deck on a final GDS, with the database it was streamed from
+ANTENNA_DB ?= $(BUILD_DIR)/final.odb
+strict-antenna:
+	scripts/strict_antenna.sh $(GDS) $(ANTENNA_DB) $(CHECK_DIR)/strict_antenna
+
 # Each check seen to fail on a bad input
 signoff-selftest:
 	@failed=""; \
-	for check in scan-flush reset-x hold-share topmetal2; do \
+	for check in scan-flush reset-x hold-share topmetal2 strict-antenna; do \
 		$(MAKE) --no-print-directory $$check-selftest || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "self-tests failed:$$failed"; exit 1; fi; \
@@ -290,6 +298,9 @@ reset-x-selftest:
 
 hold-share-selftest: place
 	THREADS=$(CHECK_THREADS) scripts/hold_share_selftest.sh $(BUILD_DIR)/placed.odb $(CHECK_DIR)/selftest/hold_share
+
+strict-antenna-selftest: place
+	scripts/strict_antenna_selftest.sh $(BUILD_DIR)/placed.odb $(CHECK_DIR)/selftest/strict_antenna
 
 topmetal2-selftest:
 	$(PYTHON_EXE) scripts/topmetal2_selftest.py $(CHECK_DIR)/selftest/topmetal2
@@ -360,13 +371,16 @@ $(B_DIR)/handoff/mta.lef: $(B_DIR)/views.inputs
 # Sign-off of stepping B: the signoff command and the own checks on B's layout
 # Reset from an unknown start runs on the RTL, which B shares with A, and is repeated here so that B's list is whole.
 signoff-b: views-b power-sources
-	@failed=""; \
+	@failed=""; mkdir -p $(CHECK_DIR)/b; \
+	$(MAKE) --no-print-directory strict-antenna GDS=$(B_DIR)/final.gds ANTENNA_DB=$(B_DIR)/final.odb CHECK_DIR=$(CHECK_DIR)/b \
+		> $(CHECK_DIR)/b/strict_antenna.log 2>&1 & antenna=$$!; \
 	signoff run signoff/mta_b.toml -D flow=$(BUILD_DIR) -j $(SIGNOFF_JOBS) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory eco-changes || failed="$$failed eco-changes"; \
 	$(MAKE) --no-print-directory hold-share HOLD_DB=$(B_DIR)/final.odb || failed="$$failed hold-share"; \
 	$(MAKE) --no-print-directory scan-flush SCAN_DB=$(B_DIR)/final.odb CHECK_DIR=$(CHECK_DIR)/b || failed="$$failed scan-flush"; \
 	$(MAKE) --no-print-directory reset-x CHECK_DIR=$(CHECK_DIR)/b || failed="$$failed reset-x"; \
 	$(MAKE) --no-print-directory topmetal2 GDS=$(B_DIR)/final.gds || failed="$$failed topmetal2"; \
+	wait $$antenna || failed="$$failed strict-antenna"; grep -E "^(strict antenna|STRICT)" $(CHECK_DIR)/b/strict_antenna.log; \
 	if [ -n "$$failed" ]; then echo "stepping B sign-off failed:$$failed"; exit 1; fi; \
 	echo "stepping B sign-off: no check failed, see the signoff verdict above"
 

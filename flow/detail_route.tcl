@@ -27,6 +27,8 @@ puts "antenna rounds after detailed routing: $round"
 puts "detailed route violations: [detailed_route_num_drvs]"
 puts "antenna nets left: [check_antennas -report_file $build/antennas_detail.rpt]"
 if {![design_is_routed]} { error "the design has unrouted nets" }
+source $::env(FLOW_DIR)/sram_diodes.tcl
+check_sram_diodes
 
 report_design_area
 save_stage routed

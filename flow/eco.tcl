@@ -6,6 +6,7 @@
 set ::env(CORNERS) {slow typ fast}
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/eco_report.tcl
+source $::env(FLOW_DIR)/sram_diodes.tcl
 set ::clock_tree_built 1
 set started [clock seconds]
 
@@ -40,6 +41,13 @@ extract_corners $input_stage
 # wires the pick sat 125 ps off the fast corner's mean, which hid output hold misses from the repair.
 foreach file $eco_sdc { read_sdc $file }
 set_propagated_clock [all_clocks]
+
+# Keep a margin under the constraints' design-wide transition limit
+set transition_limit [sdc_transition_limit $eco_sdc]
+if {$transition_limit eq ""} { error "no design-wide set_max_transition in [join $eco_sdc {, }]" }
+set working_transition [expr {$transition_limit - $eco_transition_margin}]
+set_max_transition $working_transition [current_design]
+puts [format "eco: transition limit %.3f ns, repaired to %.3f ns" $transition_limit $working_transition]
 eco_report "before repair" $build/${output_stage}_before
 eco_elapsed "extraction"
 
@@ -274,6 +282,9 @@ proc repair_round {round} {
 # Cells that kept their master stay locked in legalization, so only new and resized cells move.
 proc route_changes {round masters_before signatures_before} {
   global block build output_stage filler_cells antenna_iterations antenna_diode antenna_ratio_margin route_end_iteration
+
+  # Give SRAM inputs whose nets the round split or moved their diodes (see sram_diodes.tcl)
+  puts "eco: round $round: [place_sram_diodes eco_sram_diode] diodes added at SRAM inputs"
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -468,7 +479,8 @@ for {set round 2} {$round <= $last_round} {incr round} {
   if {$setup_slack >= 0 && $hold_slack >= 0 && $violators == 0} break
 }
 
-# List touched cells
+# Check the SRAM inputs' diodes, then list touched cells
+check_sram_diodes
 eco_touched $build/${output_stage}_instances.txt
 
 # Save the stage, then report timing on fresh extraction
@@ -476,4 +488,7 @@ report_design_area
 save_stage $output_stage
 extract_corners $output_stage
 eco_report "after repair" $build/${output_stage}_after
+foreach corner {slow typ fast} {
+  transition_distribution $corner $transition_limit $working_transition $build/${output_stage}_after_headroom_$corner.rpt
+}
 eco_elapsed "stage"

@@ -142,3 +142,56 @@ proc eco_touched {file} {
     [dict get $counts moved] [dict get $counts removed] $file]
   return $touched
 }
+
+# Read the design-wide transition limit that a list of constraint files sets last, following their source lines
+proc sdc_transition_limit {files} {
+  set limit ""
+  foreach file $files {
+    set handle [open $file]
+    foreach line [split [read $handle] "\n"] {
+      if {[regexp {^\s*source\s+(constraints/\S+)} $line -> inner]} {
+        set inner_limit [sdc_transition_limit [list $inner]]
+        if {$inner_limit ne ""} { set limit $inner_limit }
+      } elseif {[regexp {^\s*set_max_transition\s+([0-9.]+)\s+\[current_design\]} $line -> value]} {
+        set limit $value
+      }
+    }
+    close $handle
+  }
+  return $limit
+}
+
+# Count the pins within reach of the design-wide transition limit at one corner, and list the worst
+# The timer lists violators only, so the limit is lowered by the reach for the report and set back after it.
+# Pins whose Liberty limit is below the design's are left out here; corner_violators covers them.
+proc transition_distribution {corner limit working_limit file} {
+  set reach 0.1
+  set_max_transition [expr {$limit - $reach}] [current_design]
+  report_check_types -max_slew -violators -scenes $corner > $file
+  set_max_transition $working_limit [current_design]
+  set handle [open $file]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set bins {0.01 0.02 0.03 0.05 0.1}
+  set counts [lrepeat [llength $bins] 0]
+  set pins {}
+  foreach line $lines {
+    if {[string trim $line] eq "" || [regexp {^(max slew|Pin +Limit|-+$)} $line]} continue
+    if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \(VIOLATED\)$} $line -> pin pin_limit slew slack]} {
+      error "cannot read this line of $file: $line"
+    }
+    if {abs($pin_limit - ($limit - $reach)) > 1e-4} continue
+    set headroom [expr {$limit - $slew}]
+    lappend pins [list $pin $slew $headroom]
+    for {set i 0} {$i < [llength $bins]} {incr i} {
+      if {$headroom < [lindex $bins $i]} { lset counts $i [expr {[lindex $counts $i] + 1}]; break }
+    }
+  }
+  set text [join [lmap bin $bins count $counts { format "%d under %.0f ps" $count [expr {$bin * 1000}] }] ", "]
+  puts [format "eco: %-4s pins within 100 ps of the %.3f ns transition limit: %d (%s)" $corner $limit [llength $pins] $text]
+  foreach entry [lrange [lsort -real -index 1 -decreasing $pins] 0 4] {
+    lassign $entry pin slew headroom
+    puts [format "eco: %-4s   %.4f ns at %s, %.1f ps under the limit" $corner $slew $pin [expr {$headroom * 1000}]]
+  }
+  return [llength $pins]
+}

@@ -2,7 +2,15 @@
 source $::env(FLOW_DIR)/setup.tcl
 set ::clock_tree_built 1
 load_stage cts
+source $::env(FLOW_DIR)/sram_diodes.tcl
 set block [ord::get_db_block]
+
+# Put antenna diodes at the SRAM inputs
+# The macros' internal metal counts against the antenna limit but not in OpenROAD's check (see sram_diodes.tcl).
+place_sram_diodes sram_diode
+detailed_placement
+check_placement -verbose
+global_connect
 
 # Set layer adjustments
 # The placer ran with a flat 0.3, and routing takes its own per layer.
@@ -51,6 +59,13 @@ foreach inst [$block getInsts] {
 puts [format "timing repair on global routes added %d cells, %.0f um2" $added $added_area]
 estimate_parasitics -global_routing
 report_slack
+
+# Put diodes at SRAM inputs whose nets the repairs split
+global_route -start_incremental
+place_sram_diodes sram_diode
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/congestion_repair.rpt
+check_sram_diodes
 
 # Repair antennas
 # Diodes are placed by the global routes, then the changed nets are routed again.

@@ -123,6 +123,11 @@ set hold_margin 0.12
 set hold_buffer_percent 10
 set route_slew_margin 20
 
+# Transition margin of the post-route repair, in ns under the constraints' design-wide limit
+# Run 16 ended 2 ps under stepping B's 0.8 ns and 27 ps under stepping A's 1.2 ns, where any later change of
+# extraction or routing crosses the limit. The repair works to the limit less this margin.
+set eco_transition_margin 0.03
+
 # Wire parasitics for placement and global routing
 # A fit of run 08's extracted nets against their global routes found Metal5 at twice the platform's capacitance
 # (1.84e-4 against 0.86e-4 pF/um, nominal) and 20 ohm in each signal via against the platform's 2 ohm, so long
