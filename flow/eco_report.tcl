@@ -167,7 +167,7 @@ proc sdc_transition_limit {files} {
 proc transition_distribution {corner limit working_limit file} {
   set reach 0.1
   set_max_transition [expr {$limit - $reach}] [current_design]
-  report_check_types -max_slew -violators -scenes $corner > $file
+  report_check_types -max_slew -violators -scenes $corner -digits 4 > $file
   set_max_transition $working_limit [current_design]
   set handle [open $file]
   set lines [split [read $handle] "\n"]
