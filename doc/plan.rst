@@ -46,7 +46,7 @@ third cycle, never a divided clock.
      - ``test_mode = 0``, ``scan_en = 0``
      - Both at their functional periods
    * - ``shift``
-     - ``test_mode = 1``, ``scan_en = 1``
+     - ``test_mode = 1``; ``scan_en`` free
      - Both at 40 ns from the tester
 
 Each reset is synchronized on both edges by a two-flop synchronizer in its own
@@ -293,6 +293,18 @@ register's setup, so the register sits at the macro's pins. The map read leaves
 2.24 ns. The SRAM inputs need up to 1.38 ns of hold at the slow corner, which
 the flow meets with delay cells on the address and data pins.
 
+The scan controls change only while the tester runs both clocks at 40 ns.
+``shift`` holds ``test_mode`` by case analysis and leaves ``scan_en`` free, so
+its distribution and its switch between shift and capture are timed with the
+scan controls' 18 ns budget against each clock's registers, from either
+clock's mean arrival, since the tester drives both clocks from one edge. The
+trees arrive about 1.9 ns apart, so the ``scan_en`` branches to ``clk_core``'s
+registers need delay for hold from ``clk_ring``'s reference. The flow's
+constraints keep those pairings for the hold repair and bound the scan
+controls' setup by ``set_max_delay 40``, the shift period; the functional
+periods have no common multiple, so without the bound the timer would pick
+setup edges that no tester gives. ``func`` holds both controls low.
+
 The PDU input budget of 2.9 ns leaves about 5.1 ns inside the block, for a wire
 from the notch edge to the link register and nothing else. The event output
 budget of 3.3 ns leaves about 4.7 ns from the clock to the pin, so the output
@@ -335,8 +347,71 @@ A second round, and a third while setup or hold still fails, repeats the
 repair on the new routes' parasitics, and the stage lists every added,
 resized, moved and removed cell.
 
+The stage repairs transitions to the constraints' design-wide limit less
+30 ps (1.17 ns in stepping A, 0.77 ns in stepping B), so that neither stepping
+ends within a few picoseconds of its limit, where any later change of
+extraction or routing would cross it. After the repair it reports, at each
+corner, how many pins lie within 10, 20, 30, 50 and 100 ps of the limit
+itself, and the five worst.
+
 Stepping B runs the same stage with its own constraints, keeps every flop's
 size and leaves the clock tree as stepping A built it.
+
+Antennas at the SRAM inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's antenna rule counts the metal inside an SRAM behind an input pin
+together with the routed wires: the cumulative ratio of metal area to the
+gate area, with a limit of 200 where no diode joins the net on or below the
+layer. Each SRAM LEF gives a signal input's gate area (0.20085 um2) and the
+ratio that the macro's own Metal1 and Metal2 already reach behind the pin
+(ANTENNAMAXAREACAR: 4 to 24 on data, mask, enable and clock pins, 45 to 82 on
+address pins). OpenROAD's antenna check and repair start the ratio at the pin
+and leave that part out, so a net they pass can exceed the limit. In run 16
+nine gates did, four of them over 220 (run 17).
+
+The rule (``flow/sram_diodes.tcl``) finds the pins by query: every input pin
+of every macro instance, its figures read from the macro's LEF in the kit.
+
+- A pin whose net has a driver other than a tie cell gets one
+  ``sg13g2_antennanp`` beside it: all 176 address pins, the 625 data pins
+  that logic drives, the 36 enables and the 20 clock pins. On run 16's tree
+  that gave 855 diodes for 857 pins, since two pins share their net with a
+  diode already within reach. The
+  repairs on the global and detailed routes, and stepping B's, rebuffer and
+  reroute these nets, so their routed length is not known when the diode is
+  placed; with a diode at the pin the net passes on every layer, whichever
+  layers its route takes. This covers the nets that stay below Metal4, such
+  as ``u_route_bank1`` ``A_ADDR[7]`` (195.1 in run 16), and the data inputs
+  (198.8), which run 17's rule (address nets that reach Metal4) left out.
+- A pin tied to a constant has a two-pin net to its own tie cell. It gets a
+  diode only where the net could use up the pin's budget, 200 less the
+  repair's ratio margin of 10% less the internal ratio, taking a route twice
+  the net's half perimeter at the minimum width of 0.2 um. With the internal
+  ratio of 81 on the BIST address pins, that is a net over 50 um; the 3,023
+  tied nets of run 16 reach 57 um at most.
+
+The diodes are placed just outside the macro's halo on the pin's side before
+global routing, and again after the global-route stage's timing repairs,
+before its antenna repair. Each round of the repair stage after routing, in
+both steppings, places them again for any input whose net it split or moved,
+since a hold buffer in front of an SRAM pin leaves the old diode on the
+driver's side. A diode within 100 um of the pin on its net counts: legalizing
+the first 855 moved cells by up to 45 um, and after the global-route repairs
+four diodes at a route bank's data pins lay more than 30 um away. 100 um of
+minimum-width wire on one layer adds a ratio of 100, which with the largest
+internal ratio of 82 stays under the limit. The global-route stage, the
+detailed-route stage and the repair stage stop with an error where a covered
+pin lacks its diode.
+
+The same gap applies to a standard cell's own Metal1, which the check also
+leaves out (about 4 on a delay cell's input). A net the repair leaves just
+under 200 can then read up to about 204 under the kit's deck, within the
+allowance of 220 that may stand, so the flow does not treat it.
+``make signoff`` runs the stricter copy of the kit's antenna deck on each
+stepping's GDS (``scripts/strict_antenna.sh``), fails on a gate over 220 and
+lists those between 200 and 220.
+
 
 Floorplan
 ---------

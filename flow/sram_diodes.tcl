@@ -17,9 +17,12 @@
 # A pin whose net already has a diode within the reach below is left as it is.
 
 # The kit's antenna limit without a diode and the reach within which a diode counts as the pin's
-# Legalizing the first 855 diodes beside the pin edges moved cells by up to 45 um (trial on run 16's tree).
+# Legalizing the first 855 diodes beside the pin edges moved cells by up to 45 um (trial on run 16's tree), and
+# after the global-route repairs four diodes at route bank 1's data pins lay more than 30 um from their pins.
+# A diode within reach joins the net on Metal2 or Metal3 before its route climbs; 100 um of minimum-width wire
+# on one layer is a ratio of 100, which with the largest internal ratio of 82 stays under the limit.
 set sram_antenna_limit 200.0
-set sram_diode_reach 60.0
+set sram_diode_reach 100.0
 set sram_wire_width 0.2
 set sram_route_detour 2.0
 
