@@ -376,8 +376,8 @@ of every macro instance, its figures read from the macro's LEF in the kit.
 - A pin whose net has a driver other than a tie cell gets one
   ``sg13g2_antennanp`` beside it: all 176 address pins, the 625 data pins
   that logic drives, the 36 enables and the 20 clock pins. On run 16's tree
-  that gave 855 diodes for 857 pins, since two pins share their net with a
-  diode already within reach. The
+  that gave 844 diodes for 857 pins, since 13 pins share their net with a
+  diode already within reach (run 18). The
   repairs on the global and detailed routes, and stepping B's, rebuffer and
   reroute these nets, so their routed length is not known when the diode is
   placed; with a diode at the pin the net passes on every layer, whichever
@@ -397,7 +397,7 @@ before its antenna repair. Each round of the repair stage after routing, in
 both steppings, places them again for any input whose net it split or moved,
 since a hold buffer in front of an SRAM pin leaves the old diode on the
 driver's side. A diode within 100 um of the pin on its net counts: legalizing
-the first 855 moved cells by up to 45 um, and after the global-route repairs
+the first diodes moved cells by up to 45 um, and after the global-route repairs
 four diodes at a route bank's data pins lay more than 30 um away. 100 um of
 minimum-width wire on one layer adds a ratio of 100, which with the largest
 internal ratio of 82 stays under the limit. The global-route stage, the
