@@ -112,7 +112,24 @@ Every flop is a scan flop in one of sixteen chains: ``scan_in[14:0]`` to
 ``scan_out[14:0]`` on ``clk_core`` and ``scan_in[15]`` to ``scan_out[15]`` on
 ``clk_ring``. Hold ``test_mode`` and ``scan_en`` low in functional operation.
 In ``test_mode`` each reset pin drives its domain's resets directly. Shift runs
-at 25 MHz on both clocks.
+at 25 MHz on both clocks, driven from one tester edge.
+
+``scan_en`` is timed in the ``shift`` mode, with only ``test_mode`` held: it
+may change up to 18 ns after the clock edge and must hold for 0 ns, each
+counted from the mean clock arrival at the registers of either clock, so its
+switch between shift and capture needs no wait beyond that budget. The
+``shift`` SDC of the views states it.
+
+Antennas
+--------
+
+Each SRAM input that logic drives has an ``sg13g2_antennanp`` on its net
+within 100 um of the pin, placed before routing. The SRAMs' own Metal1 and
+Metal2 behind an input count against the kit's antenna limit, and OpenROAD's
+antenna check leaves them out, so without the diodes some address nets passed
+that check and broke the limit in the GDS. Tied SRAM inputs keep their short
+nets to their own tie cells. The plan gives the rule.
+@@ANTENNA_RESULT@@
 
 Views
 -----

@@ -172,3 +172,12 @@ the 1.788 mm2 of macros.
      - 0
      - not run
      - 1.308 after the clock trees
+   * - `18 <18-antenna-scan-trials.rst>`_
+     - 67b5ee0, depth 16 (frozen)
+     - Trials on run 16's databases: strict antenna check (fails, 4 gates over 220), scan enable in shift, SRAM diodes in the global-route stage, repair stage with a transition margin (not signed off)
+     - +0.021 (stage)
+     - 0
+     - +0.051 (stage)
+     - 0
+     - not run
+     - 1.308 after the clock trees
