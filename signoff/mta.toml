@@ -61,6 +61,14 @@ from = ["rst_core_n", "rst_ring_n"]
 modes = ["func"]
 reason = "each reset pin enters a two-flop synchronizer of its own domain"
 
+# In shift, scan_en is free, so the search follows the capture paths, on which test_mode's reset
+# bypass reaches the registers' data and reset pins directly.
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_ring_n"]
+modes = ["shift"]
+reason = "in test_mode each reset pin drives its domain's resets directly, under the tester's control, and the shift mode times it as an input with the 18 ns shift budget"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_config_ring.request"]
