@@ -10,7 +10,7 @@ valid/ready link. The block is one flat level in IHP SG13G2 at 120 MHz with 14
 SRAM macros. Stepping A is implemented first; stepping B tightens hold and
 transition margins by an ECO on stepping A's routed database.
 
-![Routed layout, run 16](runs/16-routed.png)
+![Routed layout, run 19](runs/19-routed.png)
 
 The L-shaped outline leaves the northeast notch to the host-interface
 neighbor. The boxes are the SRAMs, arranged along the event pipeline: CAN
@@ -18,90 +18,113 @@ receivers in the west strip beside their pins, the map column and beside it
 the correlator between its two route banks at the notch, the three timing
 stacks along the south with the arrival stack nearest the correlator, and the
 event banks at the southeast under the event pins.
-`runs/16-final-units.png` colours the cells by unit.
+`runs/19-final-units.png` colours the cells by unit.
 
 ## Status
 
-Both steppings are signed off. Run 16 is `make signoff` in a fresh clone of
-commit 56b11fb with an empty `build/`, one command with nothing changed while
-it ran (RTL of 67b5ee0; `runs/16-release.rst` gives the details). Every
-figure below comes from run 16 unless its source says otherwise. The release
-`v1.1` is tagged on the commit that records it.
+Both steppings are signed off in release 1.2. Its flow was built by run 19,
+`make signoff` in a fresh clone of commit 52d9bef with an empty `build/`
+(RTL of 67b5ee0). That run's stepping A sign-off failed one check,
+`crossings` in the shift mode, for want of an entry in the sign-off
+configuration, so it was stopped. Run 20 is `make signoff` in the same clone
+at commit 3207224, which adds that entry and changes no input of any build
+stage: every stage was up to date, and only the sign-off and the own checks
+ran. A `make signoff` from a fresh clone at 3207224 has not been run; see
+the open items. `runs/19-release-build.rst` and `runs/20-release.rst` give
+the details, and every figure below comes from run 20 unless its source says
+otherwise.
 
 Stepping A: `SIGNOFF PASS` with 29 checks passed, among them setup, hold and
 output hold at every corner and mode, transition, capacitance, port skew,
 clock pin slew, equivalence, gate-level simulation, bench, coverage, mutants,
 IR, power, DRC, LVS and the record. The project's own checks passed on its
-layout: scan flush, reset from an unknown start, hold-buffer share and no
-TopMetal2.
+layout: scan flush, reset from an unknown start, hold-buffer share, no
+TopMetal2, and the strict antenna deck.
 
 Stepping B: `SIGNOFF PASS` with 30 checks passed, the same as stepping A's
 plus `frozen` (ports, pins, pin order, outline, clock tree and logic of
 stepping A's final database). Its own checks passed on its layout: touched
-instances, hold-buffer share, scan flush, reset from an unknown start and no
-TopMetal2.
+instances, hold-buffer share, scan flush, reset from an unknown start, no
+TopMetal2 and the strict antenna deck.
 
-Run 15 changed only the repair stage after routing, and run 16 repeated
-run 15's flow at one commit. In stepping A the stage clocks the launch
-registers of failing setup paths earlier where their own input paths have
-room (run 14's 23 failing endpoints all started at one SRAM read
-register on a late trunk branch), and in both steppings it buffers nets whose
-driver is at its largest size or is a flop that stepping B keeps. It also
-reads the constraints after its extraction, so that the port budgets'
-reference register is picked on extracted wires, and scales the fast
-corner's capacitance by 0.88 as sign-off does (it had used 0.786).
+Release 1.2 changed four things against release 1.1 (run 16), with the RTL
+frozen:
+
+- Every SRAM input that logic drives gets an antenna diode beside its pin
+  before global routing, and again wherever a later repair splits its net
+  (`flow/sram_diodes.tcl`; the rule is in the plan's section on antennas at
+  the SRAM inputs). The SRAMs' own metal behind an input counts against the
+  kit's antenna limit but not in OpenROAD's check, and in run 16 four SRAM
+  address gates were over 220 under the kit's stricter deck. In run 20 no
+  SRAM gate is flagged.
+- `make signoff` runs that stricter deck on each stepping's GDS and fails on
+  a gate over 220 (`scripts/strict_antenna.sh`). It failed on run 16's GDS
+  (run 18).
+- The shift mode holds only `test_mode` by case analysis, so `scan_en` is
+  timed with its 18 ns budget, and the flow bounds the scan controls by the
+  40 ns shift period in place of a five-cycle multicycle (41.7 ns).
+- The repair stage after routing works to the transition limit less 30 ps
+  and reports the pins nearest the limit.
 
 | Target (specification) | Required | Measured | Source |
 |---|---|---|---|
-| `clk_core` setup at the slow corner | 8.333 ns, slack >= 0 | +0.038 ns | run 16 |
-| Hold, 40 ps uncertainty | slack >= 0 | +0.052 ns at the fast corner, met at every corner and mode, output hold met | run 16 |
-| Throughput | >= 875 events per 1000 cycles | 875 | run 16, bench run `workload` |
-| Max transition | 1.2 ns | no pin over, worst 1.173 ns at the slow corner | run 16 |
-| Capacitance | Liberty's limits | no pin over | run 16 |
-| Clock pin slew at the typical corner | 150 ps | 120.7 ps worst | run 16 |
-| Skew at port registers | 0.5 ns from the mean | 0.342 ns at slow, 0.248 ns typical, 0.197 ns fast; no register over | run 16 |
-| Hold buffers | < 10% of cell area | 3.28% (2,686 cells) | run 16, `make hold-share` |
-| No TopMetal2 shape | none | none, widest TopMetal1 shape 2.2 um | run 16, `make topmetal2` |
-| Scan flush, reset from an unknown start | every chain, no unknown control output | 16 chains flushed on the final netlist; no unknown output in 1,021 cycles | run 16, `make scan-flush`, `make reset-x` |
-| Starting utilization on the L | 53% | 53.16% | run 16 |
-| Outline | 6.57 to 6.64 mm2 | 3879.36 x 1710 um L, 6.63 mm2 bounding box | run 16 |
-| Static IR drop | <= 3% per rail | 0.25% (2.95 mV), fed only where assumed chip TopMetal2 straps cross the block's straps | run 16 |
-| Power (workload, typical corner) | reported | 125.9 mW, 66.3 mW of it in the clock | run 16 |
-| DRC, LVS | clean | clean | run 16 |
-| Size | about 32,000 cells, 14 SRAMs | 50,908 logic cells (105,940 out of synthesis with ABC's buffers); 14 SRAMs | run 16 |
+| `clk_core` setup at the slow corner | 8.333 ns, slack >= 0 | +0.040 ns | run 20 |
+| Hold, 40 ps uncertainty | slack >= 0 | +0.051 ns at the fast corner, +0.083 typical, +0.109 slow, met in both modes, output hold met | run 20 |
+| `scan_en` in shift, 18 ns budget, 40 ns period | slack >= 0 | met: shift setup +5.418 ns, hold +0.051 ns at the fast corner over all paths | run 20 |
+| Throughput | >= 875 events per 1000 cycles | 875 | run 20, bench run `workload` |
+| Max transition | 1.2 ns | no pin over, worst 1.156 ns at the slow corner (`_124189_/A`), 44 ps under | run 20 |
+| Capacitance | Liberty's limits | no pin over | run 20 |
+| Clock pin slew at the typical corner | 150 ps | 135.3 ps worst | run 20 |
+| Skew at port registers | 0.5 ns from the mean | 0.341 ns at slow, 0.245 ns typical, 0.179 ns fast; no register over | run 20 |
+| Hold buffers | < 10% of cell area | 2.91% (2,382 cells) | run 20, `make hold-share` |
+| Antenna, kit's stricter deck | no gate over 220 | none over 220; one between 200 and 220 (`_189884_/B1`, 200.2); no SRAM gate flagged | run 20, `make strict-antenna` |
+| No TopMetal2 shape | none | none, widest TopMetal1 shape 2.2 um | run 20, `make topmetal2` |
+| Scan flush, reset from an unknown start | every chain, no unknown control output | 16 chains flushed on the final netlist; no unknown output in 1,021 cycles | run 20, `make scan-flush`, `make reset-x` |
+| Starting utilization on the L | 53% | 53.16% | run 19 (placement equal to run 16's) |
+| Outline | 6.57 to 6.64 mm2 | 3879.36 x 1710 um L, 6.63 mm2 bounding box | run 20 |
+| Static IR drop | <= 3% per rail | 0.25% (3.0 mV), fed only where assumed chip TopMetal2 straps cross the block's straps | run 20 |
+| Power (workload, typical corner) | reported | 125.7 mW, 66.1 mW of it in the clock | run 20 |
+| DRC, LVS | clean | clean | run 20 |
+| Size | about 32,000 cells, 14 SRAMs | 50,908 logic cells (105,940 out of synthesis with ABC's buffers); 14 SRAMs | run 20 |
 | Correlator depth | 16 to 28 | 16 | run 02 |
-| Bench coverage | 90% of lines and branches | 99.25% of lines, 98.64% of branches | run 16 |
-| Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 18 of 20 | run 16 |
+| Bench coverage | 90% of lines and branches | 99.25% of lines, 98.64% of branches | run 20 |
+| Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 18 of 20 | run 20 |
 
 Stepping B (margins 60 ps hold, 0.8 ns transition; `signoff/mta_b.toml`):
 
 | Target (specification) | Required | Measured | Source |
 |---|---|---|---|
-| `clk_core` setup at the slow corner | 8.333 ns, slack >= 0 | +0.043 ns | run 16 |
-| Hold, 60 ps uncertainty | slack >= 0 | +0.051 ns at the fast corner, +0.097 typical, +0.183 slow, met in both modes, output hold met | run 16 |
-| Max transition | 0.8 ns | no pin over, worst 0.798 ns at the slow corner | run 16 |
-| Capacitance | Liberty's limits | no pin over | run 16 |
-| Clock pin slew at the typical corner | 150 ps | 118.4 ps worst | run 16 |
-| Skew at port registers | 0.5 ns from the mean | 0.346 ns at slow | run 16 |
-| Clock tree, SRAMs and flops | kept as in stepping A | kept: `frozen` passed, no flop or SRAM moved or resized | run 16, `make eco-changes` |
-| Touched instances | <= 5% | 0.59% (439 of 74,742: 288 added, 151 resized) | run 16, `make eco-changes` |
-| Hold buffers | < 10% of cell area | 3.32% (2,736 cells) | run 16, `make hold-share` |
-| No TopMetal2 shape, scan flush, reset from an unknown start | as stepping A | passed | run 16 |
-| Static IR drop | <= 3% per rail | 0.25% (2.96 mV) | run 16 |
-| Power (workload, typical corner) | reported | 126.0 mW, 66.3 mW of it in the clock | run 16 |
-| DRC, LVS, equivalence to the frozen RTL | clean, equal | clean, equal | run 16 |
+| `clk_core` setup at the slow corner | 8.333 ns, slack >= 0 | +0.017 ns | run 20 |
+| Hold, 60 ps uncertainty | slack >= 0 | +0.052 ns at the fast corner, +0.068 typical, +0.093 slow, met in both modes, output hold met | run 20 |
+| Max transition | 0.8 ns | no pin over, worst 0.772 ns at the slow corner (`wire14219/A`), 28 ps under | run 20 |
+| Capacitance | Liberty's limits | no pin over | run 20 |
+| Clock pin slew at the typical corner | 150 ps | 138.7 ps worst | run 20 |
+| Skew at port registers | 0.5 ns from the mean | 0.332 ns at slow | run 20 |
+| Clock tree, SRAMs and flops | kept as in stepping A | kept: `frozen` passed, no flop or SRAM moved or resized | run 20, `make eco-changes` |
+| Touched instances | <= 5% | 0.66% (499 of 75,187: 319 added, 180 resized) | run 20, `make eco-changes` |
+| Hold buffers | < 10% of cell area | 2.97% (2,439 cells) | run 20, `make hold-share` |
+| Antenna, kit's stricter deck | no gate over 220 | none over 220; one between 200 and 220 (`_189884_/B1`, 200.2) | run 20, `make strict-antenna` |
+| No TopMetal2 shape, scan flush, reset from an unknown start | as stepping A | passed | run 20 |
+| Static IR drop | <= 3% per rail | 0.25% (3.01 mV) | run 20 |
+| Power (workload, typical corner) | reported | 125.8 mW, 66.2 mW of it in the clock | run 20 |
+| DRC, LVS, equivalence to the frozen RTL | clean, equal | clean, equal | run 20 |
 
 ## Releases
 
-| Tag | Commit | Run | Verdicts |
+| Release | Commit | Runs | Verdicts |
 |---|---|---|---|
-| `v1.1` | the commit that records run 16 | 16 | Stepping A and stepping B `SIGNOFF PASS` |
-| `v1.0` | 6e56c76 | 14 | Stepping A `SIGNOFF FAIL` (setup -0.169 ns on 23 endpoints, two pins over 1.2 ns), stepping B `SIGNOFF FAIL` (the same setup miss, output hold -0.017 ns, 461 pins over 0.8 ns) |
+| 1.2 | 3207224 (sign-off configuration; its build stages' inputs are those of 52d9bef) | 19 (flow, fresh clone at 52d9bef), 20 (sign-off at 3207224 in the same clone) | Stepping A and stepping B `SIGNOFF PASS`; strict antenna deck: no gate over 220 |
+| 1.1 | 56b11fb (ebb6c7e records it) | 16 (fresh clone) | Stepping A and stepping B `SIGNOFF PASS`; strict antenna deck, run by hand: four gates over 220 |
+| 1.0 | 6e56c76 | 14 (fresh clone) | Stepping A `SIGNOFF FAIL` (setup -0.169 ns on 23 endpoints, two pins over 1.2 ns), stepping B `SIGNOFF FAIL` (the same setup miss, output hold -0.017 ns, 461 pins over 0.8 ns) |
+
+Releases are named by commit hash. Tags (`v1.0`, `v1.1`) were set in some
+working copies but do not survive a fresh checkout here, so the hashes are
+what identifies a release.
 
 ## RTL freeze
 
 The RTL is frozen as it stands at commit 67b5ee0, with a correlator depth of 16.
-The tag `rtl-freeze-a` marks it. Five changes followed the first freeze
+The tag `rtl-freeze-a` marked it in working copies; the hash identifies it. Five changes followed the first freeze
 (f1f4d85), each named with its reason in its commit: the time base gives each
 consumer group a registered copy of the count (run 08's worst path), the CAN
 receivers hard-synchronize at the FDF-to-res edge as ISO 11898-1 asks, the
@@ -147,28 +170,35 @@ inputs changes.
 
 ## Open items
 
-- The kit's antenna deck, with the diode credit taken from drivers that only
-  a higher metal joins, was run by hand on both steppings' GDS of run 16. It
-  flags nine gates, the same in both, and four of them are over the ratio of
-  220 that may stand: the SRAM address inputs `u_jitter` `A_ADDR[4]` (271.1),
-  `u_arrival_high` `B_ADDR[6]` (236.8), `u_arrival_low` `B_ADDR[7]` (228.0)
-  and `u_arrival_high` `B_ADDR[8]` (223.6). OpenROAD's antenna check starts
-  the ratio at the SRAM pin and leaves out the macro's own Metal1 and Metal2
-  behind it (the LEF's ANTENNAMAXAREACAR, 45 to 82 on the address pins), so it
-  reads these nets under 200. The sign-off antenna and DRC checks passed. A
-  diode beside each SRAM address pin whose net reaches Metal4 cleared all
-  eight SRAM gates in a trial on run 16's database (run 17), but it is not in
-  the flow yet, and the deck is not part of `make signoff`.
-- Stepping B's worst transition is 0.798 ns against 0.8 ns (`_136241_/B1`,
-  slow corner), and stepping A's 1.173 ns against 1.2 ns, at the gate input
-  of a clone of correlator entry 5's clock gate.
+- Release 1.2 was not built by one `make signoff` from a fresh clone at one
+  commit: run 19 built the flow from a fresh clone at 52d9bef, and run 20
+  signed off at 3207224 in the same clone. 3207224 changes no input of a
+  build stage, and the stage stamps, which hash every input's content, found
+  every stage up to date. Run 16 took three hours on this machine, and the
+  strict deck adds about 25 minutes beside each stepping's sign-off; a fresh
+  clone at 3207224 has not been run.
+- The strict antenna deck lists one gate between 200 and 220 in both
+  steppings: `_189884_/B1` at 200.2 on Metal4, a standard cell's input. Such
+  a gate stays: it is within the 220 that may stand, and its excess comes
+  from the cell's own Metal1 (about 4), which OpenROAD's antenna check leaves
+  out, on a net that the check reads under 200. Run 16's hold delay cell
+  (`hold32696/A`, 202.3) is not flagged in release 1.2's layout, and the rule
+  is the same for it.
+- The strict antenna check names a gate inside an SRAM by the input pin
+  nearest to it along the pin edge, marked as not traced; the gates lie
+  about 50 um inside the macro, so that name can be wrong (run 18 shows it
+  on run 16's GDS). No SRAM gate is flagged in release 1.2.
+- Stepping A's worst transition is 1.156 ns against 1.2 ns (44 ps under), and stepping B's
+  0.772 ns against 0.8 ns (28 ps under, at `wire14219/A`). The repair stage works to 30 ps under each
+  limit; it reaches data nets only, and stepping B keeps the clock tree.
 - Stepping A's setup closes only in the repair stage after routing, which
-  clocks 21 launch registers earlier, among them the SRAM read register
-  `u_timing_unit.u_arrival_low.read_data[4]` by 0.379 ns. The cause lies in
-  the clock tree: its trunk is balanced by length rather than load, so the
-  branch to that register arrives 1.74 ns after the capture registers'. The
-  tree stage alone leaves 0.702 ns of port skew at the slow corner once
-  extracted; the repair stage's clock steps move 110 of the 302 port
+  in run 19 clocked 15 launch registers earlier (21 in run 16, among them the
+  SRAM read register `u_timing_unit.u_arrival_low.read_data[4]` by
+  0.379 ns). The cause lies in the clock tree: its trunk is balanced by
+  length rather than load, so the branch to that register arrives 1.74 ns
+  after the capture registers' (run 16). The tree stage alone leaves about
+  0.7 ns of port skew at the slow corner once extracted (0.780 ns in
+  run 19); the repair stage's clock steps moved 115 of the 302 port
   registers and two SRAM clock pins onto other clock nets of their own clock.
 - The repair stage picks the port budgets' reference register over three
   corners in one session, where sign-off picks it at one corner. On run 14's
@@ -189,5 +219,5 @@ inputs changes.
   from random starts are gate-level only.
 - The block is about 50,000 logic cells at the smallest accepted correlator
   depth, against the 32,000 planned; the plan gives the reasons by unit.
-- CI took 25 minutes in a fresh clone with an empty home (commit 56b11fb),
+- CI took 22 minutes in a fresh clone with an empty home (commit 6877c34),
   most of it in the mutants and the flow through global placement.
