@@ -47,12 +47,12 @@ the PDU inputs may arrive up to 2.9 ns after the clock edge, and the event
 outputs must be captured 3.3 ns before it. Drive every input with at least the
 strength of ``sg13g2_buf_2``, and keep each output's load near 10 fF.
 
-The top's clock tree must allow for the block's insertion delay. In run 16
-stepping A's ``clk_core`` registers see the clock a mean 3.00 ns after the
-``clk_core`` pin at the slow corner, 1.94 ns at the typical corner and
-1.33 ns at the fast corner, and its ``clk_ring`` registers 1.37, 0.88 and
-0.59 ns after the ``clk_ring`` pin. Stepping B's are 2.99, 1.94 and 1.33 ns
-for ``clk_core`` and 1.32, 0.85 and 0.57 ns for ``clk_ring``. Each stepping's
+The top's clock tree must allow for the block's insertion delay. In release
+1.2 (run 20) stepping A's ``clk_core`` registers see the clock a mean 3.00 ns
+after the ``clk_core`` pin at the slow corner, 1.94 ns at the typical corner
+and 1.33 ns at the fast corner, and its ``clk_ring`` registers 1.43, 0.91 and
+0.61 ns after the ``clk_ring`` pin. Stepping B's are 2.99, 1.94 and 1.33 ns
+for ``clk_core`` and 1.45, 0.92 and 0.62 ns for ``clk_ring``. Each stepping's
 Liberty views are written from its own layout.
 
 Steppings
@@ -74,17 +74,17 @@ that keeps the clock tree, the SRAMs and every flop in place.
      - 40 ps
      - 1.2 ns
      - ``build/flow/handoff`` (``make views``)
-     - Signed off (run 16): setup +0.038 ns at the slow corner, hold
-       +0.052 ns at the fast corner, no pin over 1.2 ns, port skew 0.342 ns,
-       clock pin slew 120.7 ps
+     - Signed off (release 1.2, runs 19 to 21): setup +0.040 ns at the slow
+       corner, hold +0.051 ns at the fast corner, no pin over 1.2 ns (worst
+       1.156 ns), port skew 0.341 ns, clock pin slew 135.3 ps
    * - B
      - 60 ps
      - 0.8 ns
      - ``build/flow/b/handoff`` (``make views-b``)
-     - Signed off (run 16): setup +0.043 ns at the slow corner, hold
-       +0.051 ns at the fast corner with 60 ps of uncertainty, no pin over
-       0.8 ns, port skew 0.346 ns, clock pin slew 118.4 ps, 0.59% of the
-       instances touched by the ECO
+     - Signed off (release 1.2, runs 19 to 21): setup +0.017 ns at the slow
+       corner, hold +0.052 ns at the fast corner with 60 ps of uncertainty,
+       no pin over 0.8 ns (worst 0.772 ns), port skew 0.332 ns, clock pin
+       slew 138.7 ps, 0.66% of the instances touched by the ECO
 
 Each stepping's views folder holds the flow's SDC (``mta.sdc``) and one for
 each mode (``mta_func.sdc``, ``mta_shift.sdc``). Stepping B's add
@@ -129,7 +129,12 @@ Metal2 behind an input count against the kit's antenna limit, and OpenROAD's
 antenna check leaves them out, so without the diodes some address nets passed
 that check and broke the limit in the GDS. Tied SRAM inputs keep their short
 nets to their own tie cells. The plan gives the rule.
-@@ANTENNA_RESULT@@
+Both steppings' GDS pass the kit's stricter antenna deck, which credits a
+diode only on the layers that join it to the gate: no gate is over 220, and
+one standard-cell input (``_189884_/B1``) is at 200.2, within the 220 that
+may stand (release 1.2, run 20). No SRAM input is flagged. The sign-off
+antenna check, which is OpenROAD's, passes as well. If your flow adds wires
+to the block's pins, your own antenna check covers them.
 
 Views
 -----

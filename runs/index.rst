@@ -181,3 +181,21 @@ the 1.788 mm2 of macros.
      - 0
      - not run
      - 1.308 after the clock trees
+   * - `19 <19-release-build.rst>`_
+     - 67b5ee0, depth 16 (frozen)
+     - Fresh clone at 52d9bef, make signoff: SRAM diodes before routing, routed, repair stage with the transition margin, both steppings' views; stepping A's sign-off failed crossings in shift (configuration) and was stopped, stepping B's stopped as it started
+     - +0.040 (A stage), +0.017 (B stage)
+     - 0
+     - +0.051 (A stage), +0.052 (B stage, 60 ps)
+     - 0
+     - not run in this run
+     - 1.308 after the clock trees
+   * - `20, 21 <20-release.rst>`_
+     - 67b5ee0, depth 16 (frozen)
+     - Sign-off of run 19's build in its clone at 3207224 (every check but record passed) and at 4387033
+     - +0.040 (A), +0.017 (B)
+     - 0
+     - +0.051 (A), +0.052 (B, 60 ps)
+     - 0
+     - clean
+     - 1.308 after the clock trees

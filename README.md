@@ -27,12 +27,17 @@ Both steppings are signed off in release 1.2. Its flow was built by run 19,
 (RTL of 67b5ee0). That run's stepping A sign-off failed one check,
 `crossings` in the shift mode, for want of an entry in the sign-off
 configuration, so it was stopped. Run 20 is `make signoff` in the same clone
-at commit 3207224, which adds that entry and changes no input of any build
-stage: every stage was up to date, and only the sign-off and the own checks
-ran. A `make signoff` from a fresh clone at 3207224 has not been run; see
-the open items. `runs/19-release-build.rst` and `runs/20-release.rst` give
-the details, and every figure below comes from run 20 unless its source says
-otherwise.
+at commit 3207224, which adds that entry: every build stage was up to date,
+and only the sign-off and the own checks ran. Every check passed but
+`record`, since one figure, the endpoints under exceptions, had been
+recorded from run 16's layout and moved by 2 and 18. Commit 4387033 renews
+the record from run 20's databases, and run 21 is `make signoff` at that
+commit in the same clone. Neither commit changes an input of a build stage.
+A `make signoff` from a fresh clone at one commit has not been run for this
+release; see the open items. `runs/19-release-build.rst` and
+`runs/20-release.rst` give the details, and every figure below comes from
+run 20 unless its source says otherwise (run 21 signs off the same
+databases).
 
 Stepping A: `SIGNOFF PASS` with 29 checks passed, among them setup, hold and
 output hold at every corner and mode, transition, capacitance, port skew,
@@ -113,7 +118,7 @@ Stepping B (margins 60 ps hold, 0.8 ns transition; `signoff/mta_b.toml`):
 
 | Release | Commit | Runs | Verdicts |
 |---|---|---|---|
-| 1.2 | 3207224 (sign-off configuration; its build stages' inputs are those of 52d9bef) | 19 (flow, fresh clone at 52d9bef), 20 (sign-off at 3207224 in the same clone) | Stepping A and stepping B `SIGNOFF PASS`; strict antenna deck: no gate over 220 |
+| 1.2 | 4387033 (sign-off configuration and record; its build stages' inputs are those of 52d9bef) | 19 (flow, fresh clone at 52d9bef), 20 (sign-off at 3207224), 21 (sign-off at 4387033), all in one clone | Stepping A and stepping B `SIGNOFF PASS`; strict antenna deck: no gate over 220 |
 | 1.1 | 56b11fb (ebb6c7e records it) | 16 (fresh clone) | Stepping A and stepping B `SIGNOFF PASS`; strict antenna deck, run by hand: four gates over 220 |
 | 1.0 | 6e56c76 | 14 (fresh clone) | Stepping A `SIGNOFF FAIL` (setup -0.169 ns on 23 endpoints, two pins over 1.2 ns), stepping B `SIGNOFF FAIL` (the same setup miss, output hold -0.017 ns, 461 pins over 0.8 ns) |
 
@@ -171,12 +176,12 @@ inputs changes.
 ## Open items
 
 - Release 1.2 was not built by one `make signoff` from a fresh clone at one
-  commit: run 19 built the flow from a fresh clone at 52d9bef, and run 20
-  signed off at 3207224 in the same clone. 3207224 changes no input of a
-  build stage, and the stage stamps, which hash every input's content, found
-  every stage up to date. Run 16 took three hours on this machine, and the
-  strict deck adds about 25 minutes beside each stepping's sign-off; a fresh
-  clone at 3207224 has not been run.
+  commit: run 19 built the flow from a fresh clone at 52d9bef, and runs 20
+  and 21 signed off at 3207224 and 4387033 in the same clone. Neither commit
+  changes an input of a build stage, and the stage stamps, which hash every
+  input's content, found every stage up to date. Run 19's flow took 2 h 25
+  min to both steppings' views and a sign-off of both about an hour; a fresh
+  clone at 4387033 has not been run.
 - The strict antenna deck lists one gate between 200 and 220 in both
   steppings: `_189884_/B1` at 200.2 on Metal4, a standard cell's input. Such
   a gate stays: it is within the 220 that may stand, and its excess comes
