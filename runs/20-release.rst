@@ -4,7 +4,7 @@ Runs 20 and 21: sign-off of release 1.2
 Both runs are ``make signoff`` in run 19's clone, with the build that run 19
 made from a fresh clone of 52d9bef, on 8 threads for the flow and 6 jobs for
 each stepping's ``signoff run``. Run 20 ran at commit 3207224 from 07:40 to
-08:42, run 21 at commit 4387033 from 08:47. Neither commit changes an input
+08:42, run 21 at commit 4387033 from 08:47 to 09:53. Neither commit changes an input
 of a build stage: the stage stamps, which hash every input's content, found
 every stage up to date, so only the IR feed points (the same file as
 committed), the sign-offs and the own checks ran. The lock check did not
@@ -143,4 +143,19 @@ stand; this run does not separate the causes.
 Run 21
 ------
 
-@@RUN21@@
+Run 21 (08:47 to 09:53) signed both steppings off:
+
+::
+
+   SIGNOFF PASS mta: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS mta_b: 30 passed; not applicable: lock, rebuilt, levels, faults
+   stepping A sign-off: no check failed, see the signoff verdict above
+   stepping B sign-off: no check failed, see the signoff verdict above
+   sign-off: no check failed in either stepping, see the signoff verdicts above
+
+Every own check passed again with the lines of run 20, the strict antenna
+deck included (``STRICT ANTENNA PASS: no gate over 220, 1 between 200 and
+220`` in each stepping).
+
+Its figures line equals run 20's in both steppings, to the last digit, and
+``record`` passed its 16 items in each.
