@@ -48,7 +48,7 @@ outputs must be captured 3.3 ns before it. Drive every input with at least the
 strength of ``sg13g2_buf_2``, and keep each output's load near 10 fF.
 
 The top's clock tree must allow for the block's insertion delay. In release
-1.2 (run 20) stepping A's ``clk_core`` registers see the clock a mean 3.00 ns
+1.2 (run 22) stepping A's ``clk_core`` registers see the clock a mean 3.00 ns
 after the ``clk_core`` pin at the slow corner, 1.94 ns at the typical corner
 and 1.33 ns at the fast corner, and its ``clk_ring`` registers 1.43, 0.91 and
 0.61 ns after the ``clk_ring`` pin. Stepping B's are 2.99, 1.94 and 1.33 ns
@@ -132,7 +132,7 @@ nets to their own tie cells. The plan gives the rule.
 Both steppings' GDS pass the kit's stricter antenna deck, which credits a
 diode only on the layers that join it to the gate: no gate is over 220, and
 one standard-cell input (``_189884_/B1``) is at 200.2, within the 220 that
-may stand (release 1.2, run 20). No SRAM input is flagged. The sign-off
+may stand (release 1.2, run 22). No SRAM input is flagged. The sign-off
 antenna check, which is OpenROAD's, passes as well. If your flow adds wires
 to the block's pins, your own antenna check covers them.
 

@@ -199,3 +199,12 @@ the 1.788 mm2 of macros.
      - 0
      - clean
      - 1.308 after the clock trees
+   * - `22 <22-fresh-release.rst>`_
+     - 67b5ee0, depth 16 (frozen)
+     - Fresh clone at 8599e3c, one make signoff: both steppings rebuilt, SIGNOFF PASS for both, every own check and the strict deck passed; databases equal to run 19's
+     - +0.040 (A), +0.017 (B)
+     - 0
+     - +0.051 (A), +0.052 (B, 60 ps)
+     - 0
+     - clean
+     - 1.308 after the clock trees

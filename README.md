@@ -10,7 +10,7 @@ valid/ready link. The block is one flat level in IHP SG13G2 at 120 MHz with 14
 SRAM macros. Stepping A is implemented first; stepping B tightens hold and
 transition margins by an ECO on stepping A's routed database.
 
-![Routed layout, run 19](runs/19-routed.png)
+![Routed layout, run 22, the same picture as run 19's](runs/19-routed.png)
 
 The L-shaped outline leaves the northeast notch to the host-interface
 neighbor. The boxes are the SRAMs, arranged along the event pipeline: CAN
@@ -22,31 +22,25 @@ event banks at the southeast under the event pins.
 
 ## Status
 
-Both steppings are signed off in release 1.2. Its flow was built by run 19,
-`make signoff` in a fresh clone of commit 52d9bef with an empty `build/`
-(RTL of 67b5ee0). That run's stepping A sign-off failed one check,
-`crossings` in the shift mode, for want of an entry in the sign-off
-configuration, so it was stopped. Run 20 is `make signoff` in the same clone
-at commit 3207224, which adds that entry: every build stage was up to date,
-and only the sign-off and the own checks ran. Every check passed but
-`record`, since one figure, the endpoints under exceptions, had been
-recorded from run 16's layout and moved by 2 and 18. Commit 4387033 renews
-the record from run 20's databases, and run 21 is `make signoff` at that
-commit in the same clone. Neither commit changes an input of a build stage.
-A `make signoff` from a fresh clone at one commit has not been run for this
-release; see the open items. `runs/19-release-build.rst` and
-`runs/20-release.rst` give the details, and every figure below comes from
-run 20 unless its source says otherwise (run 21 signs off the same
-databases).
+Both steppings are signed off in release 1.2, commit 8599e3c (RTL of
+67b5ee0). Run 22 is one `make signoff` in a fresh clone of that commit with
+an empty `build/`, an empty home and the locked limits beside the checkout:
+it rebuilt both steppings from the RTL in 3 h 47 min on 8 threads and gave
+`SIGNOFF PASS` for both, with every own check and the strict antenna deck
+passing. Its placed, routed and final databases have the MD5 sums of run 19,
+which built the same flow inputs at 52d9bef, and its figures equal those of
+runs 20 and 21, which signed that build off in run 19's clone.
+`runs/22-fresh-release.rst` gives the details, and every figure below comes
+from run 22 unless its source says otherwise.
 
-Stepping A: `SIGNOFF PASS` with 29 checks passed, among them setup, hold and
+Stepping A: `SIGNOFF PASS` with 30 checks passed, among them the lock, setup, hold and
 output hold at every corner and mode, transition, capacitance, port skew,
 clock pin slew, equivalence, gate-level simulation, bench, coverage, mutants,
 IR, power, DRC, LVS and the record. The project's own checks passed on its
 layout: scan flush, reset from an unknown start, hold-buffer share, no
 TopMetal2, and the strict antenna deck.
 
-Stepping B: `SIGNOFF PASS` with 30 checks passed, the same as stepping A's
+Stepping B: `SIGNOFF PASS` with 31 checks passed, the same as stepping A's
 plus `frozen` (ports, pins, pin order, outline, clock tree and logic of
 stepping A's final database). Its own checks passed on its layout: touched
 instances, hold-buffer share, scan flush, reset from an unknown start, no
@@ -60,7 +54,7 @@ frozen:
   (`flow/sram_diodes.tcl`; the rule is in the plan's section on antennas at
   the SRAM inputs). The SRAMs' own metal behind an input counts against the
   kit's antenna limit but not in OpenROAD's check, and in run 16 four SRAM
-  address gates were over 220 under the kit's stricter deck. In run 20 no
+  address gates were over 220 under the kit's stricter deck. In run 22 no
   SRAM gate is flagged.
 - `make signoff` runs that stricter deck on each stepping's GDS and fails on
   a gate over 220 (`scripts/strict_antenna.sh`). It failed on run 16's GDS
@@ -73,52 +67,52 @@ frozen:
 
 | Target (specification) | Required | Measured | Source |
 |---|---|---|---|
-| `clk_core` setup at the slow corner | 8.333 ns, slack >= 0 | +0.040 ns | run 20 |
-| Hold, 40 ps uncertainty | slack >= 0 | +0.051 ns at the fast corner, +0.083 typical, +0.109 slow, met in both modes, output hold met | run 20 |
-| `scan_en` in shift, 18 ns budget, 40 ns period | slack >= 0 | met: shift setup +5.418 ns, hold +0.051 ns at the fast corner over all paths | run 20 |
-| Throughput | >= 875 events per 1000 cycles | 875 | run 20, bench run `workload` |
-| Max transition | 1.2 ns | no pin over, worst 1.156 ns at the slow corner (`_124189_/A`), 44 ps under | run 20 |
-| Capacitance | Liberty's limits | no pin over | run 20 |
-| Clock pin slew at the typical corner | 150 ps | 135.3 ps worst | run 20 |
-| Skew at port registers | 0.5 ns from the mean | 0.341 ns at slow, 0.245 ns typical, 0.179 ns fast; no register over | run 20 |
-| Hold buffers | < 10% of cell area | 2.91% (2,382 cells) | run 20, `make hold-share` |
-| Antenna, kit's stricter deck | no gate over 220 | none over 220; one between 200 and 220 (`_189884_/B1`, 200.2); no SRAM gate flagged | run 20, `make strict-antenna` |
-| No TopMetal2 shape | none | none, widest TopMetal1 shape 2.2 um | run 20, `make topmetal2` |
-| Scan flush, reset from an unknown start | every chain, no unknown control output | 16 chains flushed on the final netlist; no unknown output in 1,021 cycles | run 20, `make scan-flush`, `make reset-x` |
-| Starting utilization on the L | 53% | 53.16% | run 19 (placement equal to run 16's) |
-| Outline | 6.57 to 6.64 mm2 | 3879.36 x 1710 um L, 6.63 mm2 bounding box | run 20 |
-| Static IR drop | <= 3% per rail | 0.25% (3.0 mV), fed only where assumed chip TopMetal2 straps cross the block's straps | run 20 |
-| Power (workload, typical corner) | reported | 125.7 mW, 66.1 mW of it in the clock | run 20 |
-| DRC, LVS | clean | clean | run 20 |
-| Size | about 32,000 cells, 14 SRAMs | 50,908 logic cells (105,940 out of synthesis with ABC's buffers); 14 SRAMs | run 20 |
+| `clk_core` setup at the slow corner | 8.333 ns, slack >= 0 | +0.040 ns | run 22 |
+| Hold, 40 ps uncertainty | slack >= 0 | +0.051 ns at the fast corner, +0.083 typical, +0.109 slow, met in both modes, output hold met | run 22 |
+| `scan_en` in shift, 18 ns budget, 40 ns period | slack >= 0 | met: shift setup +5.418 ns, hold +0.051 ns at the fast corner over all paths | run 22 |
+| Throughput | >= 875 events per 1000 cycles | 875 | run 22, bench run `workload` |
+| Max transition | 1.2 ns | no pin over, worst 1.156 ns at the slow corner (`_124189_/A`), 44 ps under | run 22 |
+| Capacitance | Liberty's limits | no pin over | run 22 |
+| Clock pin slew at the typical corner | 150 ps | 135.3 ps worst | run 22 |
+| Skew at port registers | 0.5 ns from the mean | 0.341 ns at slow, 0.245 ns typical, 0.179 ns fast; no register over | run 22 |
+| Hold buffers | < 10% of cell area | 2.91% (2,382 cells) | run 22, `make hold-share` |
+| Antenna, kit's stricter deck | no gate over 220 | none over 220; one between 200 and 220 (`_189884_/B1`, 200.2); no SRAM gate flagged | run 22, `make strict-antenna` |
+| No TopMetal2 shape | none | none, widest TopMetal1 shape 2.2 um | run 22, `make topmetal2` |
+| Scan flush, reset from an unknown start | every chain, no unknown control output | 16 chains flushed on the final netlist; no unknown output in 1,021 cycles | run 22, `make scan-flush`, `make reset-x` |
+| Starting utilization on the L | 53% | 53.16% | run 22 (placement equal to runs 16 and 19) |
+| Outline | 6.57 to 6.64 mm2 | 3879.36 x 1710 um L, 6.63 mm2 bounding box | run 22 |
+| Static IR drop | <= 3% per rail | 0.25% (3.0 mV), fed only where assumed chip TopMetal2 straps cross the block's straps | run 22 |
+| Power (workload, typical corner) | reported | 125.7 mW, 66.1 mW of it in the clock | run 22 |
+| DRC, LVS | clean | clean | run 22 |
+| Size | about 32,000 cells, 14 SRAMs | 50,908 logic cells (105,940 out of synthesis with ABC's buffers); 14 SRAMs | run 22 |
 | Correlator depth | 16 to 28 | 16 | run 02 |
-| Bench coverage | 90% of lines and branches | 99.25% of lines, 98.64% of branches | run 20 |
-| Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 18 of 20 | run 20 |
+| Bench coverage | 90% of lines and branches | 99.25% of lines, 98.64% of branches | run 22 |
+| Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 18 of 20 | run 22 |
 
 Stepping B (margins 60 ps hold, 0.8 ns transition; `signoff/mta_b.toml`):
 
 | Target (specification) | Required | Measured | Source |
 |---|---|---|---|
-| `clk_core` setup at the slow corner | 8.333 ns, slack >= 0 | +0.017 ns | run 20 |
-| Hold, 60 ps uncertainty | slack >= 0 | +0.052 ns at the fast corner, +0.068 typical, +0.093 slow, met in both modes, output hold met | run 20 |
-| Max transition | 0.8 ns | no pin over, worst 0.772 ns at the slow corner (`wire14219/A`), 28 ps under | run 20 |
-| Capacitance | Liberty's limits | no pin over | run 20 |
-| Clock pin slew at the typical corner | 150 ps | 138.7 ps worst | run 20 |
-| Skew at port registers | 0.5 ns from the mean | 0.332 ns at slow | run 20 |
-| Clock tree, SRAMs and flops | kept as in stepping A | kept: `frozen` passed, no flop or SRAM moved or resized | run 20, `make eco-changes` |
-| Touched instances | <= 5% | 0.66% (499 of 75,187: 319 added, 180 resized) | run 20, `make eco-changes` |
-| Hold buffers | < 10% of cell area | 2.97% (2,439 cells) | run 20, `make hold-share` |
-| Antenna, kit's stricter deck | no gate over 220 | none over 220; one between 200 and 220 (`_189884_/B1`, 200.2) | run 20, `make strict-antenna` |
-| No TopMetal2 shape, scan flush, reset from an unknown start | as stepping A | passed | run 20 |
-| Static IR drop | <= 3% per rail | 0.25% (3.01 mV) | run 20 |
-| Power (workload, typical corner) | reported | 125.8 mW, 66.2 mW of it in the clock | run 20 |
-| DRC, LVS, equivalence to the frozen RTL | clean, equal | clean, equal | run 20 |
+| `clk_core` setup at the slow corner | 8.333 ns, slack >= 0 | +0.017 ns | run 22 |
+| Hold, 60 ps uncertainty | slack >= 0 | +0.052 ns at the fast corner, +0.068 typical, +0.093 slow, met in both modes, output hold met | run 22 |
+| Max transition | 0.8 ns | no pin over, worst 0.772 ns at the slow corner (`wire14219/A`), 28 ps under | run 22 |
+| Capacitance | Liberty's limits | no pin over | run 22 |
+| Clock pin slew at the typical corner | 150 ps | 138.7 ps worst | run 22 |
+| Skew at port registers | 0.5 ns from the mean | 0.332 ns at slow | run 22 |
+| Clock tree, SRAMs and flops | kept as in stepping A | kept: `frozen` passed, no flop or SRAM moved or resized | run 22, `make eco-changes` |
+| Touched instances | <= 5% | 0.66% (499 of 75,187: 319 added, 180 resized) | run 22, `make eco-changes` |
+| Hold buffers | < 10% of cell area | 2.97% (2,439 cells) | run 22, `make hold-share` |
+| Antenna, kit's stricter deck | no gate over 220 | none over 220; one between 200 and 220 (`_189884_/B1`, 200.2) | run 22, `make strict-antenna` |
+| No TopMetal2 shape, scan flush, reset from an unknown start | as stepping A | passed | run 22 |
+| Static IR drop | <= 3% per rail | 0.25% (3.01 mV) | run 22 |
+| Power (workload, typical corner) | reported | 125.8 mW, 66.2 mW of it in the clock | run 22 |
+| DRC, LVS, equivalence to the frozen RTL | clean, equal | clean, equal | run 22 |
 
 ## Releases
 
 | Release | Commit | Runs | Verdicts |
 |---|---|---|---|
-| 1.2 | 4387033 (sign-off configuration and record; its build stages' inputs are those of 52d9bef) | 19 (flow, fresh clone at 52d9bef), 20 (sign-off at 3207224), 21 (sign-off at 4387033), all in one clone | Stepping A and stepping B `SIGNOFF PASS`; strict antenna deck: no gate over 220 |
+| 1.2 | 8599e3c | 22 (fresh clone); before it 19 to 21 in one clone at 52d9bef, 3207224 and 4387033 | Stepping A and stepping B `SIGNOFF PASS`; strict antenna deck: no gate over 220 |
 | 1.1 | 56b11fb (ebb6c7e records it) | 16 (fresh clone) | Stepping A and stepping B `SIGNOFF PASS`; strict antenna deck, run by hand: four gates over 220 |
 | 1.0 | 6e56c76 | 14 (fresh clone) | Stepping A `SIGNOFF FAIL` (setup -0.169 ns on 23 endpoints, two pins over 1.2 ns), stepping B `SIGNOFF FAIL` (the same setup miss, output hold -0.017 ns, 461 pins over 0.8 ns) |
 
@@ -175,13 +169,6 @@ inputs changes.
 
 ## Open items
 
-- Release 1.2 was not built by one `make signoff` from a fresh clone at one
-  commit: run 19 built the flow from a fresh clone at 52d9bef, and runs 20
-  and 21 signed off at 3207224 and 4387033 in the same clone. Neither commit
-  changes an input of a build stage, and the stage stamps, which hash every
-  input's content, found every stage up to date. Run 19's flow took 2 h 25
-  min to both steppings' views and a sign-off of both about an hour; a fresh
-  clone at 4387033 has not been run.
 - The strict antenna deck lists one gate between 200 and 220 in both
   steppings: `_189884_/B1` at 200.2 on Metal4, a standard cell's input. Such
   a gate stays: it is within the 220 that may stand, and its excess comes
