@@ -211,6 +211,6 @@ inputs changes.
   from random starts are gate-level only.
 - The block is about 50,000 logic cells at the smallest accepted correlator
   depth, against the 32,000 planned; the plan gives the reasons by unit.
-- CI took 23 minutes in a fresh clone with an empty home (commit 07273b5,
+- CI took 22 minutes in a fresh clone with an empty home (commit 5c23649,
   "ci: 6 passed, 0 failed"), most of it in the mutants and the flow through
   global placement.
