@@ -254,6 +254,8 @@ signoff-a: final views power-sources
 	$(MAKE) --no-print-directory reset-x || failed="$$failed reset-x"; \
 	$(MAKE) --no-print-directory hold-share HOLD_DB=$(BUILD_DIR)/final.odb || failed="$$failed hold-share"; \
 	$(MAKE) --no-print-directory topmetal2 GDS=$(BUILD_DIR)/final.gds || failed="$$failed topmetal2"; \
+	$(MAKE) --no-print-directory power-breakdown > $(CHECK_DIR)/power_breakdown.log 2>&1 || failed="$$failed power-breakdown"; \
+	grep -E "^(clock group|sequential group|POWER BREAKDOWN)" $(CHECK_DIR)/power_breakdown.log; \
 	wait $$antenna || failed="$$failed strict-antenna"; grep -E "^(strict antenna|STRICT)" $(CHECK_DIR)/strict_antenna.log; \
 	if [ -n "$$failed" ]; then echo "stepping A sign-off failed:$$failed"; exit 1; fi; \
 	echo "stepping A sign-off: no check failed, see the signoff verdict above"
@@ -270,6 +272,32 @@ reset-x:
 # Hold buffer share after hold repair
 hold-share:
 	HOLD_DB=$(HOLD_DB) openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/hold_share.tcl
+
+# Clock power breakdown at the typical corner on the workload's activity
+# The parasitics, activity, port loads and reference totals come from the sign-off run of the same database.
+POWER_RUN ?= build/signoff/mta
+POWER_DB ?= $(BUILD_DIR)/final.odb
+POWER_SPEF ?= $(POWER_RUN)/parasitics/typ_1p20V_25C.spef
+POWER_ACTIVITY ?= $(POWER_RUN)/activity/activity.tcl
+POWER_PORTS ?= $(POWER_RUN)/power/ports.sdc
+POWER_REFERENCE ?= $(POWER_RUN)/report.json
+POWER_SDC ?= constraints/mta_func.sdc
+POWER_OUT ?= $(CHECK_DIR)/power_breakdown
+POWER_TITLE ?= stepping A
+
+.PHONY: power-breakdown power-breakdown-b
+
+power-breakdown:
+	@mkdir -p $(POWER_OUT)
+	POWER_DB=$(POWER_DB) POWER_SPEF=$(POWER_SPEF) POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_PORTS=$(POWER_PORTS) \
+		POWER_SDC="$(POWER_SDC)" POWER_OUT=$(POWER_OUT) \
+		openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit flow/power_breakdown.tcl
+	$(PYTHON_EXE) scripts/power_breakdown.py $(POWER_OUT) --reference $(POWER_REFERENCE) --title "$(POWER_TITLE)"
+
+# Stepping B from its own sign-off run, with B's constraints for the clock search
+power-breakdown-b:
+	@$(MAKE) --no-print-directory power-breakdown POWER_RUN=$(POWER_RUN)_b POWER_DB=$(B_DIR)/final.odb \
+		POWER_SDC="constraints/mta_func.sdc $(B_SDC)" POWER_OUT=$(CHECK_DIR)/b/power_breakdown POWER_TITLE="stepping B"
 
 # No shape on TopMetal2
 topmetal2:
@@ -380,6 +408,8 @@ signoff-b: views-b power-sources
 	$(MAKE) --no-print-directory scan-flush SCAN_DB=$(B_DIR)/final.odb CHECK_DIR=$(CHECK_DIR)/b || failed="$$failed scan-flush"; \
 	$(MAKE) --no-print-directory reset-x CHECK_DIR=$(CHECK_DIR)/b || failed="$$failed reset-x"; \
 	$(MAKE) --no-print-directory topmetal2 GDS=$(B_DIR)/final.gds || failed="$$failed topmetal2"; \
+	$(MAKE) --no-print-directory power-breakdown-b > $(CHECK_DIR)/b/power_breakdown.log 2>&1 || failed="$$failed power-breakdown"; \
+	grep -E "^(clock group|sequential group|POWER BREAKDOWN)" $(CHECK_DIR)/b/power_breakdown.log; \
 	wait $$antenna || failed="$$failed strict-antenna"; grep -E "^(strict antenna|STRICT)" $(CHECK_DIR)/b/strict_antenna.log; \
 	if [ -n "$$failed" ]; then echo "stepping B sign-off failed:$$failed"; exit 1; fi; \
 	echo "stepping B sign-off: no check failed, see the signoff verdict above"
