@@ -231,8 +231,9 @@ HOLD_DB ?= $(BUILD_DIR)/final.odb
 GDS ?= $(BUILD_DIR)/final.gds
 export PYTHON_EXE ?= python3
 
-.PHONY: signoff signoff-a power-sources scan-flush reset-x hold-share topmetal2 strict-antenna
+.PHONY: signoff signoff-a power-sources scan-flush reset-x hold-share topmetal2 strict-antenna can-gating-lockstep
 .PHONY: signoff-selftest scan-flush-selftest reset-x-selftest hold-share-selftest topmetal2-selftest strict-antenna-selftest
+.PHONY: can-gating-lockstep-selftest
 
 # Supply feed points for static IR drop, written into signoff/mta.power.toml from the final database
 power-sources: $(BUILD_DIR)/final.odb
@@ -254,6 +255,8 @@ signoff-a: final views power-sources
 	$(MAKE) --no-print-directory reset-x || failed="$$failed reset-x"; \
 	$(MAKE) --no-print-directory hold-share HOLD_DB=$(BUILD_DIR)/final.odb || failed="$$failed hold-share"; \
 	$(MAKE) --no-print-directory topmetal2 GDS=$(BUILD_DIR)/final.gds || failed="$$failed topmetal2"; \
+	$(MAKE) --no-print-directory can-gating-lockstep > $(CHECK_DIR)/can_gating_lockstep.log 2>&1 || failed="$$failed can-gating-lockstep"; \
+	tail -1 $(CHECK_DIR)/can_gating_lockstep.log; \
 	$(MAKE) --no-print-directory power-breakdown > $(CHECK_DIR)/power_breakdown.log 2>&1 || failed="$$failed power-breakdown"; \
 	grep -E "^(clock group|sequential group|POWER BREAKDOWN)" $(CHECK_DIR)/power_breakdown.log; \
 	wait $$antenna || failed="$$failed strict-antenna"; grep -E "^(strict antenna|STRICT)" $(CHECK_DIR)/strict_antenna.log; \
@@ -272,6 +275,11 @@ reset-x:
 # Hold buffer share after hold repair
 hold-share:
 	HOLD_DB=$(HOLD_DB) openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/hold_share.tcl
+
+# CAN receivers with their clock gates against the receivers before the gates, in lockstep
+# The check runs on the RTL, which both steppings share.
+can-gating-lockstep:
+	THREADS=$(CHECK_THREADS) scripts/can_gating_lockstep.sh $(abspath $(CHECK_DIR))/can_gating_lockstep
 
 # Clock power breakdown at the typical corner on the workload's activity
 # The parasitics, activity, port loads and reference totals come from the sign-off run of the same database.
@@ -311,7 +319,7 @@ strict-antenna:
 # Each check seen to fail on a bad input
 signoff-selftest:
 	@failed=""; \
-	for check in scan-flush reset-x hold-share topmetal2 strict-antenna; do \
+	for check in scan-flush reset-x hold-share topmetal2 strict-antenna can-gating-lockstep; do \
 		$(MAKE) --no-print-directory $$check-selftest || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "self-tests failed:$$failed"; exit 1; fi; \
@@ -329,6 +337,9 @@ hold-share-selftest: place
 
 strict-antenna-selftest: place
 	scripts/strict_antenna_selftest.sh $(BUILD_DIR)/placed.odb $(CHECK_DIR)/selftest/strict_antenna
+
+can-gating-lockstep-selftest:
+	THREADS=$(CHECK_THREADS) scripts/can_gating_lockstep_selftest.sh $(abspath $(CHECK_DIR))/selftest/can_gating_lockstep
 
 topmetal2-selftest:
 	$(PYTHON_EXE) scripts/topmetal2_selftest.py $(CHECK_DIR)/selftest/topmetal2

@@ -30,6 +30,9 @@ module can_rx (
   logic        nominal_clk;
   logic        data_clk;
   logic        header_clk;
+  logic        tick_clk;
+  logic        bit_clk;
+  logic        status_clk;
   logic        channel_enable;
   logic [23:0] nominal_timing;
   logic [23:0] data_timing;
@@ -108,8 +111,25 @@ module can_rx (
 
   assign clear = ~channel_enable;
 
-  can_bit_timing u_bit_timing (
+  // Clock the bit timing on ticks and the decoder on samples. Each enable also takes a
+  // clear, which may come with no tick, in the enabling write after the clock stopped.
+  // The strobe keeps the tick clock for one more cycle, so that it falls.
+  clock_gate u_tick_gate (
     .clk(gated_clk),
+    .enable(tq_tick | clear | sample_valid),
+    .test_enable(scan_en),
+    .gated_clk(tick_clk)
+  );
+
+  clock_gate u_bit_gate (
+    .clk(gated_clk),
+    .enable(sample_valid | clear),
+    .test_enable(scan_en),
+    .gated_clk(bit_clk)
+  );
+
+  can_bit_timing u_bit_timing (
+    .clk(tick_clk),
     .rst_n(rst_n),
     .clear(clear),
     .tq_tick(tq_tick),
@@ -123,7 +143,7 @@ module can_rx (
   );
 
   can_frame_decoder u_frame_decoder (
-    .clk(gated_clk),
+    .clk(bit_clk),
     .rst_n(rst_n),
     .clear(clear),
     .bit_valid(sample_valid),
@@ -144,7 +164,15 @@ module can_rx (
   assign crc_error_base = status_clear ? 8'd0 : crc_error_count;
   assign stuff_form_base = status_clear ? 8'd0 : stuff_form_count;
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  // clock the counters on samples and clearing writes
+  clock_gate u_status_gate (
+    .clk(gated_clk),
+    .enable(sample_valid | status_clear),
+    .test_enable(scan_en),
+    .gated_clk(status_clk)
+  );
+
+  always_ff @(posedge status_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_count <= 16'd0;
       crc_error_count <= 8'd0;
