@@ -26,6 +26,7 @@ module can_rx (
   localparam logic [23:0] NOMINAL_RESET = 24'h249380;
   localparam logic [23:0] DATA_RESET = 24'h041080;
 
+  logic        channel_clock;
   logic        gated_clk;
   logic        nominal_clk;
   logic        data_clk;
@@ -58,9 +59,11 @@ module can_rx (
   logic [3:0]  frame_dlc;
 
   // Keep the clock while a header waits, so that its age runs and the merge can take it.
+  assign channel_clock = channel_enable | config_write | header_valid;
+
   clock_gate u_clock_gate (
     .clk(clk),
-    .enable(channel_enable | config_write | header_valid),
+    .enable(channel_clock),
     .test_enable(scan_en),
     .gated_clk(gated_clk)
   );
@@ -114,16 +117,18 @@ module can_rx (
   // Clock the bit timing on ticks and the decoder on samples. Each enable also takes a
   // clear, which may come with no tick, in the enabling write after the clock stopped.
   // The strobe keeps the tick clock for one more cycle, so that it falls.
+  // These gates take the channel gate's enable into their own and run from clk, so that the
+  // registers behind them sit one gate below the clock tree, as the other registers of the channel do.
   clock_gate u_tick_gate (
-    .clk(gated_clk),
-    .enable(tq_tick | clear | sample_valid),
+    .clk(clk),
+    .enable(channel_clock & (tq_tick | clear | sample_valid)),
     .test_enable(scan_en),
     .gated_clk(tick_clk)
   );
 
   clock_gate u_bit_gate (
-    .clk(gated_clk),
-    .enable(sample_valid | clear),
+    .clk(clk),
+    .enable(channel_clock & (sample_valid | clear)),
     .test_enable(scan_en),
     .gated_clk(bit_clk)
   );
@@ -166,8 +171,8 @@ module can_rx (
 
   // clock the counters on samples and clearing writes
   clock_gate u_status_gate (
-    .clk(gated_clk),
-    .enable(sample_valid | status_clear),
+    .clk(clk),
+    .enable(channel_clock & (sample_valid | status_clear)),
     .test_enable(scan_en),
     .gated_clk(status_clk)
   );

@@ -14,10 +14,10 @@ rm -rf "$work"
 mkdir -p "$work"
 
 variants=(
-  "decoder_clear;s/\.enable(sample_valid | clear)/.enable(sample_valid)/"
-  "tick_clear;s/\.enable(tq_tick | clear | sample_valid)/.enable(tq_tick | sample_valid)/"
-  "tick_strobe;s/\.enable(tq_tick | clear | sample_valid)/.enable(tq_tick | clear)/"
-  "status_clear;s/\.enable(sample_valid | status_clear)/.enable(sample_valid)/"
+  "decoder_clear;s/(sample_valid | clear)/(sample_valid)/"
+  "tick_clear;s/(tq_tick | clear | sample_valid)/(tq_tick | sample_valid)/"
+  "tick_strobe;s/(tq_tick | clear | sample_valid)/(tq_tick | clear)/"
+  "status_clear;s/(sample_valid | status_clear)/(sample_valid)/"
 )
 file=can_rx.sv
 failed=0
