@@ -9,14 +9,32 @@ set dbu [$block getDbUnitsPerMicron]
 set gate_cluster_span 400.0
 set gate_cluster_gap 100.0
 set gate_cluster_least 4
-set trunk_tap_sinks 256
+set trunk_tap_registers 320
 set trunk_repeater_span 600.0
 set tap_stages 3
 set trunk_buffer sg13g2_buf_16
 set clock_buffer sg13g2_buf_8
+set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set tree_root_buffer sg13g2_buf_8
+set leaf_buffer sg13g2_buf_2
+set sized_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_node_slew 0.18
+set sram_clock_slew 0.15
+set tap_chains {
+  {sg13g2_buf_16 sg13g2_buf_16 sg13g2_buf_16}
+  {sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_16}
+  {sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+  {sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_8}
+  {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8}
+  {sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8}
+  {sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_4}
+  {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4}
+  {sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4}
+  {sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_2}
+}
 set port_skew_target 0.3
 set sram_clock_lead 0.05
-set port_register_reach 120.0
+set port_register_reach 200.0
 set untimed_ports [concat $asynchronous_ports scan_en test_mode]
 
 # Take the SRAM clock pins off the clock nets
@@ -149,9 +167,10 @@ puts "clock gates $gate_count, clones $clone_count"
 detailed_placement
 
 # Chain repeaters from a driver's net toward a load at most one span apart
-# The path runs in x first and then in y, and every branch of a trunk level gets the same count.
+# The path runs in x first and then in y. Each branch is recorded for the delay fit of the trunk.
 set trunk_count 0
 set trunk_nets [dict create]
+set trunk_branches {}
 proc new_buffer {name x y} {
   global block trunk_buffer trunk_nets
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_buffer] $name]
@@ -163,9 +182,10 @@ proc new_buffer {name x y} {
   return $buffer
 }
 proc drive_along {net from_x from_y to_x to_y load} {
-  global dbu trunk_repeater_span trunk_count
+  global dbu trunk_repeater_span trunk_count trunk_branches
   set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
   set segments [expr {max(1, int(ceil($length / ($trunk_repeater_span * $dbu))))}]
+  set start $net
   for {set step 1} {$step < $segments} {incr step} {
     set along [expr {$length * $step / $segments}]
     set run_x [expr {min($along, abs($to_x - $from_x))}]
@@ -177,57 +197,162 @@ proc drive_along {net from_x from_y to_x to_y load} {
     set net [[$repeater findITerm X] getNet]
   }
   $load connect $net
+  lappend trunk_branches [list $start $load [expr {$length / double($dbu)}] [expr {$segments - 1}]]
 }
 
-# Build the trunk by means and medians
-# Each level cuts its sinks in halves across the long side, so every tap sits at the same depth.
-# A parent sits midway between its two children, which makes both branches equally long.
+# Split the sinks into tap groups by weighted medians
+# Each level cuts its sinks across the long side into halves of equal register count, so every tap sits at
+# the same depth. A gate counts for the registers behind it: counted by sinks, one tap took 1,700 of the CAN
+# receivers' gated registers and came out 0.9 ns later than the others (run 24).
 # Each tap is a chain of buffers in one place, and a gate can move up to the chain, ahead of the register tree below it.
+# The taps come out in the order of a full binary tree, so taps 2k and 2k+1 are siblings.
 set taps {}
-proc trunk {points depth} {
-  global taps trunk_count tap_stages trunk_nets
-  if {$depth == 0} {
-    lassign [centroid $points] x y
-    set name "clock_tap_[llength $taps]"
-    set tap [new_buffer $name $x $y]
-    set net [[$tap findITerm X] getNet]
-    dict unset trunk_nets $net
-    for {set stage 1} {$stage < $tap_stages} {incr stage} {
-      set buffer [new_buffer "${name}_stage_$stage" $x $y]
-      [$buffer findITerm A] connect $net
-      set net [[$buffer findITerm X] getNet]
-      dict unset trunk_nets $net
+proc tap_groups {points depth} {
+  global taps tap_stages trunk_nets
+  if {$depth > 0} {
+    lassign [long_axis $points] axis
+    set sorted [lsort -integer -index $axis $points]
+    set total [tcl::mathop::+ 0 {*}[lmap point $sorted { lindex $point 3 }]]
+    set half 0
+    set weight 0
+    foreach point $sorted {
+      if {$weight + [lindex $point 3] / 2.0 > $total / 2.0 && $half > 0} break
+      incr weight [lindex $point 3]
+      incr half
     }
-    foreach point $points {
-      set iterm [lindex $point 2]
-      $iterm disconnect
-      $iterm connect $net
-    }
-    lappend taps $net
-    return [list $x $y [$tap findITerm A]]
+    set half [expr {min($half, [llength $sorted] - 1)}]
+    tap_groups [lrange $sorted 0 [expr {$half - 1}]] [expr {$depth - 1}]
+    tap_groups [lrange $sorted $half end] [expr {$depth - 1}]
+    return
   }
-  lassign [long_axis $points] axis
-  set sorted [lsort -integer -index $axis $points]
-  set half [expr {[llength $sorted] / 2}]
-  set first [trunk [lrange $sorted 0 [expr {$half - 1}]] [expr {$depth - 1}]]
-  set second [trunk [lrange $sorted $half end] [expr {$depth - 1}]]
-  set x [expr {([lindex $first 0] + [lindex $second 0]) / 2}]
-  set y [expr {([lindex $first 1] + [lindex $second 1]) / 2}]
-  set buffer [new_buffer "clock_trunk_[incr trunk_count]" $x $y]
-  set net [[$buffer findITerm X] getNet]
-  foreach child [list $first $second] { drive_along $net $x $y {*}$child }
-  return [list $x $y [$buffer findITerm A]]
+
+  # place the tap at the centroid of its registers
+  set x 0.0
+  set y 0.0
+  set total 0
+  foreach point $points {
+    lassign $point point_x point_y iterm weight
+    set x [expr {$x + $point_x * $weight}]
+    set y [expr {$y + $point_y * $weight}]
+    incr total $weight
+  }
+  set x [expr {round($x / $total)}]
+  set y [expr {round($y / $total)}]
+  set name "clock_tap_[llength $taps]"
+  set tap [new_buffer $name $x $y]
+  set net [[$tap findITerm X] getNet]
+  dict unset trunk_nets $net
+  for {set stage 1} {$stage < $tap_stages} {incr stage} {
+    set buffer [new_buffer "${name}_stage_$stage" $x $y]
+    [$buffer findITerm A] connect $net
+    set net [[$buffer findITerm X] getNet]
+    dict unset trunk_nets $net
+  }
+  foreach point $points {
+    set iterm [lindex $point 2]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lappend taps $net
 }
+
+# Find the point at a distance along the path from one node to another, in x first and then in y
+proc point_along {from_x from_y to_x to_y distance} {
+  set run_x [expr {min($distance, abs($to_x - $from_x))}]
+  set x [expr {$from_x + ($to_x >= $from_x ? $run_x : -$run_x)}]
+  set run_y [expr {$distance - $run_x}]
+  set y [expr {$from_y + ($to_y >= $from_y ? $run_y : -$run_y)}]
+  return [list $x $y]
+}
+
+# Estimate the delay of a trunk branch from its length
+# A branch of length l with n repeaters takes wire_base + wire_per_um * l + repeater_delay * n.
+set wire_base 0.0
+set wire_per_um 0.0005
+set repeater_delay 0.15
+proc branch_delay {length} {
+  global wire_base wire_per_um repeater_delay trunk_repeater_span
+  set repeaters [expr {max(0, int(ceil($length / $trunk_repeater_span)) - 1)}]
+  return [expr {$wire_base + $wire_per_um * $length + $repeater_delay * $repeaters}]
+}
+
+# Merge the taps pairwise into the trunk, balanced by arrival
+# A node is {x y input delay}, with the delay from its input to its registers. A parent sits on the path
+# between its two children where both branches reach their registers at the same time, so the earlier
+# child gets the longer branch. Where even the whole path cannot make up the difference, the parent sits
+# at the later child and the difference is left over.
+proc build_trunk {nodes} {
+  global dbu trunk_count
+  set left_over 0.0
+  while {[llength $nodes] > 1} {
+    set parents {}
+    foreach {first second} $nodes {
+      lassign $first x1 y1 input1 delay1
+      lassign $second x2 y2 input2 delay2
+      set length [expr {(abs($x2 - $x1) + abs($y2 - $y1)) / double($dbu)}]
+      set low 0.0
+      set high $length
+      for {set step 0} {$step < 40} {incr step} {
+        set middle [expr {($low + $high) / 2}]
+        if {$delay1 + [branch_delay $middle] < $delay2 + [branch_delay [expr {$length - $middle}]]} {
+          set low $middle
+        } else {
+          set high $middle
+        }
+      }
+      set reach [expr {($low + $high) / 2}]
+      set near [expr {$delay1 + [branch_delay $reach]}]
+      set far [expr {$delay2 + [branch_delay [expr {$length - $reach}]]}]
+      set left_over [expr {max($left_over, abs($near - $far))}]
+      if {abs($near - $far) > 0.05} {
+        puts [format "  merge over %.0f um leaves %.3f ns: %.3f and %.3f ns below" $length [expr {abs($near - $far)}] $delay1 $delay2]
+      }
+      lassign [point_along $x1 $y1 $x2 $y2 [expr {round($reach * $dbu)}]] x y
+      set buffer [new_buffer "clock_trunk_[incr trunk_count]" $x $y]
+      set net [[$buffer findITerm X] getNet]
+      drive_along $net $x $y $x1 $y1 $input1
+      drive_along $net $x $y $x2 $y2 $input2
+      lappend parents [list $x $y [$buffer findITerm A] [expr {max($near, $far)}]]
+    }
+    set nodes $parents
+  }
+  return [list {*}[lindex $nodes 0] $left_over]
+}
+
+# Lay the taps and a first trunk with the branches balanced by length
 set clock_port [$block findBTerm clk_core]
 set clock_net [$clock_port getNet]
-set points [sink_points $clock_net]
-set depth [expr {max(0, int(ceil(log(double([llength $points]) / $trunk_tap_sinks) / log(2))))}]
-lassign [trunk $points $depth] root_x root_y root_input
 set port_box [$clock_port getBBox]
-drive_along $clock_net [expr {([$port_box xMin] + [$port_box xMax]) / 2}] [$port_box yMax] $root_x $root_y $root_input
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y [$port_box yMax]
+# Weigh each sink by the registers that it clocks, so that a gate counts for its registers
+proc clocked_registers {iterm} {
+  set inst [$iterm getInst]
+  if {![is_clock_gate $inst]} { return 1 }
+  set count 0
+  foreach sink [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$sink isOutputSignal]} { incr count [clocked_registers $sink] }
+  }
+  return [expr {max(1, $count)}]
+}
+set points [lmap point [sink_points $clock_net] { list {*}$point [clocked_registers [lindex $point 2]] }]
+set weight [tcl::mathop::+ 0 {*}[lmap point $points { lindex $point 3 }]]
+set depth [expr {max(0, int(ceil(log(double($weight) / $trunk_tap_registers) / log(2))))}]
+tap_groups $points $depth
+proc tap_nodes {delays} {
+  global taps
+  set nodes {}
+  foreach net $taps delay $delays {
+    set driver [[ord::get_db_block] findInst [regsub {_stage_\d+_net$|_net$} [$net getName] {}]]
+    lappend nodes [list {*}[center $driver] [$driver findITerm A] $delay]
+  }
+  return $nodes
+}
+lassign [build_trunk [tap_nodes [lrepeat [llength $taps] 0.0]]] root_x root_y root_input
+drive_along $clock_net $port_x $port_y $root_x $root_y $root_input
 global_connect
-puts [format "trunk from the clk_core pin at %.1f um: %d sinks, %d levels, %d taps, %d trunk buffers" \
-  [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}] [llength $points] $depth [llength $taps] $trunk_count]
+puts [format "trunk from the clk_core pin at %.1f um: %d sinks clocking %d registers, %d levels, %d taps, %d trunk buffers" \
+  [expr {$port_x / double($dbu)}] [llength $points] $weight $depth [llength $taps] $trunk_count]
 
 # Legalize the trunk
 detailed_placement
@@ -244,7 +369,8 @@ foreach clock [all_clocks] {
 }
 set_dont_use $dont_use_cells
 repair_clock_inverters
-clock_tree_synthesis -clk_nets [join $tree_nets] -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+clock_tree_synthesis -clk_nets [join $tree_nets] -buf_list $tree_buffers -root_buf $tree_root_buffer \
+  -sink_clustering_buffer $leaf_buffer -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter -macro_clustering_size $cts_cluster_size \
   -repair_clock_nets -apply_ndr none
 
@@ -441,8 +567,8 @@ proc arrival {pin} {
   return [expr {$latest * 1e9}]
 }
 
-# Find the registers below a clock net, through buffers only
-proc tree_registers {net} {
+# Find the registers below a clock net, through buffers only, or through gates too
+proc tree_registers {net {gated 0}} {
   set found {}
   set pending [list $net]
   while {[llength $pending]} {
@@ -455,6 +581,8 @@ proc tree_registers {net} {
         lappend found $inst
       } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [[$inst findITerm X] getNet] ne "NULL"} {
         lappend pending [[$inst findITerm X] getNet]
+      } elseif {$gated && [is_clock_gate $inst] && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+        lappend pending [[$inst findITerm GCLK] getNet]
       }
     }
   }
@@ -523,6 +651,270 @@ proc climb {iterm gain room {at_least 0} {reach 1e9}} {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 sta::worst_slack_cmd max
+
+# Size the leaf buffers, the taps and the buffers laid by script for their load
+# Each takes the smallest size whose slew at its loads, at the slow corner, meets the node target.
+# Deeper buffers go first, since a buffer's load holds the inputs below it, and a second pass
+# takes in the slower input slews that the first pass gave. The trunk keeps its size for its long wires.
+# The tree builder, given a list, took its largest buffer for nearly every node (run 24). Its inner
+# nodes keep that size, because with every node at the smallest size the taps' delays spread further
+# than their chains could make up.
+proc buffer_depth {inst} {
+  set depth 0
+  set net [[$inst findITerm A] getNet]
+  while {$net ne "NULL" && [set driver [net_driver $net]] ne "NULL"} {
+    incr depth
+    set above [$driver getInst]
+    set input [expr {[is_clock_gate $above] ? "CLK" : "A"}]
+    set net [[$above findITerm $input] getNet]
+  }
+  return $depth
+}
+proc load_slew {inst} {
+  set worst 0.0
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+# An SRAM clock pin takes a tighter target, because its wire-bound slew grows less from the typical to
+# the slow corner than a leaf's: at 180 ps at the slow corner an SRAM pin reached 150 ps typical (run 24).
+proc node_slew {inst} {
+  global clock_node_slew sram_clock_slew
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} { return $sram_clock_slew }
+  }
+  return $clock_node_slew
+}
+proc size_buffers {insts from_smallest} {
+  global sized_buffers
+  set ordered [lsort -integer -decreasing -index 0 [lmap inst $insts { list [buffer_depth $inst] $inst }]]
+  set changed 0
+  foreach pass {1 2} {
+    foreach item $ordered {
+      set inst [lindex $item 1]
+      set before [[$inst getMaster] getName]
+      set index [expr {$from_smallest ? 0 : max(0, [lsearch $sized_buffers $before])}]
+      set target [node_slew $inst]
+      if {!$from_smallest && [load_slew $inst] <= $target} continue
+      foreach master [lrange $sized_buffers $index end] {
+        replace_cell [$inst getName] $master
+        if {[load_slew $inst] <= $target} break
+      }
+      if {[[$inst getMaster] getName] ne $before} { incr changed }
+    }
+  }
+  return $changed
+}
+proc scripted_buffers {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    if {[regexp {^(clock_tap_|clock_gate_buffer_|clock_split_|sram_clock_buffer_)} [$inst getName]]} { lappend found $inst }
+  }
+  return $found
+}
+proc clock_buffers {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match clock_trunk_* [$inst getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { lappend found $inst }
+  }
+  return $found
+}
+proc report_sizes {label insts} {
+  set sizes [dict create]
+  foreach inst $insts { dict incr sizes [[$inst getMaster] getName] }
+  puts "$label: [llength $insts] buffers, $sizes"
+}
+proc leaf_buffers {} {
+  set found {}
+  foreach inst [clock_buffers] {
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {![$iterm isOutputSignal] && ([is_register [$iterm getInst]] || [[[$iterm getInst] getMaster] isBlock])} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  return $found
+}
+size_buffers [leaf_buffers] 1
+size_buffers [scripted_buffers] 1
+report_sizes "leaf buffers sized for [format %.0f [expr {$clock_node_slew * 1000}]] ps at the slow corner" [leaf_buffers]
+report_sizes "scripted clock buffers" [scripted_buffers]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
+# Find the registers below a tap, from its first stage on
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+proc tap_first {net} {
+  return [[ord::get_db_block] findInst [regsub {_stage_\d+_net$|_net$} [$net getName] {}]]
+}
+proc tap_registers {net gated} {
+  return [tree_registers [[[tap_first $net] findITerm X] getNet] $gated]
+}
+
+# Find a tap's delay from its input to the mean clock arrival of its registers
+# A tap without registers of its own counts its gates' clock pins.
+proc tap_delay {net registers} {
+  set times [lmap register $registers { arrival "[$register getName]/CLK" }]
+  if {![llength $times]} {
+    foreach iterm [$net getITerms] { if {![$iterm isOutputSignal]} { lappend times [arrival [pin_name $iterm]] } }
+  }
+  return [expr {[tcl::mathop::+ 0.0 {*}$times] / [llength $times] - [arrival "[[tap_first $net] getName]/A"]}]
+}
+proc tap_delays {gated} {
+  global taps
+  return [lmap net $taps { tap_delay $net [tap_registers $net $gated] }]
+}
+
+# Fit the branch delay model to the trunk's branches
+# Least squares on delay = wire_base + wire_per_um * length + repeater_delay * repeaters.
+proc fit_branches {} {
+  global trunk_branches wire_base wire_per_um repeater_delay
+  set sums [lrepeat 3 [lrepeat 4 0.0]]
+  set count 0
+  foreach branch $trunk_branches {
+    lassign $branch net load length repeaters
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} continue
+    set delay [expr {[arrival [pin_name $load]] - [arrival [pin_name $driver]]}]
+    set row [list 1.0 $length $repeaters $delay]
+    for {set i 0} {$i < 3} {incr i} {
+      for {set j 0} {$j < 4} {incr j} {
+        lset sums $i $j [expr {[lindex $sums $i $j] + [lindex $row $i] * [lindex $row $j]}]
+      }
+    }
+    incr count
+  }
+  # solve by elimination
+  for {set i 0} {$i < 3} {incr i} {
+    set pivot [lindex $sums $i $i]
+    if {abs($pivot) < 1e-12} { error "the trunk's branches do not fix the delay model" }
+    for {set k 0} {$k < 3} {incr k} {
+      if {$k == $i} continue
+      set factor [expr {[lindex $sums $k $i] / $pivot}]
+      for {set j 0} {$j < 4} {incr j} {
+        lset sums $k $j [expr {[lindex $sums $k $j] - $factor * [lindex $sums $i $j]}]
+      }
+    }
+  }
+  set wire_base [expr {[lindex $sums 0 3] / [lindex $sums 0 0]}]
+  set wire_per_um [expr {[lindex $sums 1 3] / [lindex $sums 1 1]}]
+  set repeater_delay [expr {[lindex $sums 2 3] / [lindex $sums 2 2]}]
+  puts [format "trunk branch delay from %d branches: %.3f ns + %.3f ns/mm + %.3f ns per repeater" \
+    $count $wire_base [expr {$wire_per_um * 1000}] $repeater_delay]
+}
+
+# Remove the trunk
+proc remove_trunk {} {
+  global block trunk_count trunk_branches
+  foreach inst [$block getInsts] {
+    if {![string match clock_trunk_* [$inst getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} { odb::dbNet_destroy $net }
+  }
+  set trunk_count 0
+  set trunk_branches {}
+}
+
+# Lay the trunk again from the taps' measured delays
+# Given a fit, the round lays the trunk from it and not from the present branches.
+proc rebalance_trunk {gated label {fit {}}} {
+  global block clock_net port_x port_y trunk_nets wire_base wire_per_um repeater_delay
+  set delays [tap_delays $gated]
+  if {[llength $fit]} {
+    lassign $fit wire_base wire_per_um repeater_delay
+  } else {
+    fit_branches
+  }
+  set used [list $wire_base $wire_per_um $repeater_delay]
+  remove_trunk
+  lassign [build_trunk [tap_nodes $delays]] root_x root_y root_input root_delay left_over
+  drive_along $clock_net $port_x $port_y $root_x $root_y $root_input
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set trunk_nets [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match clock_trunk_* [$inst getName]]} { dict set trunk_nets [[$inst findITerm X] getNet] 1 }
+  }
+  return [list [report_taps [format "%s, %.3f ns left over at the merges" $label $left_over] $gated] $used]
+}
+
+# Report the spread of the taps' mean register arrival
+proc report_taps {label gated} {
+  global taps
+  set means {}
+  foreach net $taps {
+    set times [lmap register [tap_registers $net $gated] { arrival "[$register getName]/CLK" }]
+    if {[llength $times]} { lappend means [expr {[tcl::mathop::+ 0.0 {*}$times] / [llength $times]}] }
+  }
+  set spread [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]
+  puts [format "%s: tap means from %.3f to %.3f ns, spread %.3f ns" $label \
+    [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $spread]
+  return $spread
+}
+
+# Tune each tap's chain to one delay
+# Every chain whose stages meet the node slew is tried, and each tap takes the one nearest the target.
+# The target is the slowest tap's fastest chain, so that every tap can reach it.
+proc tune_taps {gated} {
+  global taps tap_chains clock_node_slew
+  set options {}
+  foreach net $taps {
+    set stages [list [tap_first $net]]
+    for {set stage 1} {$stage < [llength [lindex $tap_chains 0]]} {incr stage} {
+      lappend stages [[ord::get_db_block] findInst "[[tap_first $net] getName]_stage_$stage"]
+    }
+    set registers [tap_registers $net $gated]
+    set found {}
+    foreach chain $tap_chains {
+      foreach inst $stages master $chain { replace_cell [$inst getName] $master }
+      sta::worst_slack_cmd max
+      set fits 1
+      foreach inst $stages { if {[load_slew $inst] > $clock_node_slew} { set fits 0 } }
+      if {$fits} { lappend found [list [tap_delay $net $registers] $chain] }
+    }
+    if {![llength $found]} { set found [list [list [tap_delay $net $registers] [lindex $tap_chains 0]]] }
+    lappend options [list $stages [lsort -real -index 0 $found]]
+  }
+  set target [tcl::mathfunc::max {*}[lmap option $options { lindex $option 1 0 0 }]]
+  set worst 0.0
+  foreach option $options {
+    lassign $option stages found
+    set best [lindex $found 0]
+    foreach item $found { if {abs([lindex $item 0] - $target) < abs([lindex $best 0] - $target)} { set best $item } }
+    foreach inst $stages master [lindex $best 1] { replace_cell [$inst getName] $master }
+    set worst [expr {max($worst, abs([lindex $best 0] - $target))}]
+    puts [format "  tap %-20s %2d chains fit, %.3f to %.3f ns, takes %.3f ns with %s" [[lindex $stages 0] getName] \
+      [llength $found] [lindex $found 0 0] [lindex $found end 0] [lindex $best 0] [lmap master [lindex $best 1] { regsub sg13g2_buf_ $master {} }]]
+  }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  puts [format "tap chains tuned to %.3f ns from input to registers, farthest %.3f ns off" $target $worst]
+}
+
+# Balance the taps and the trunk by arrival on the free registers
+report_taps "trunk balanced by length" 0
+tune_taps 0
+# The round with the least spread is laid again at the end.
+set best ""
+foreach round {1 2 3} {
+  lassign [rebalance_trunk 0 "trunk balanced by arrival, round $round"] spread fit
+  if {$best eq "" || $spread < [lindex $best 0]} { set best [list $spread $fit $round] }
+}
+if {[lindex $best 2] != 3} { rebalance_trunk 0 "trunk laid again as in round [lindex $best 2]" [lindex $best 1] }
+puts "trunk buffers after balancing: $trunk_count"
+
 set free_registers [tree_registers $clock_net]
 set target [mean_arrival $free_registers]
 puts [format "free registers: %d, mean clock arrival %.3f ns" [llength $free_registers] $target]
@@ -550,6 +942,13 @@ foreach depth [lsort -integer [dict keys $levels]] {
   sta::worst_slack_cmd max
 }
 puts "clock gates moved up their trees: $moved_gates"
+
+# Size up the buffers that the gates loaded, then balance the taps and the trunk on every register below them
+puts "clock buffers resized after the gates moved: [size_buffers [clock_buffers] 0]"
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+tune_taps 1
+rebalance_trunk 1 "trunk balanced on all registers"
 
 # Hang each SRAM clock pin on the nearest branch with room
 # The pin joins the net above the buffer that drives a branch of leaves, so the SRAM is clocked ahead of the registers around it.
@@ -651,6 +1050,8 @@ proc report_arrival {} {
 
 # Move late port registers up their trees
 # A register joins no net whose driver stands farther away than the reach, because the long wire broke the clock slew limit.
+# The reach went from 120 to 200 um once the last sizing pass took up the slew: at 120 um one port register of
+# run 24 stayed 1 ps over the 300 ps target.
 lassign [::clock_arrival::measure clk_core] name pins means
 set mean [expr {[dict get $means slow] * 1e9}]
 set moved_registers 0
@@ -697,8 +1098,22 @@ foreach {iterm net distance} $hung {
 }
 puts "SRAM clock pins later than the earliest register at their port: $late_pins"
 
+# Size up the clock buffers that the SRAM pins and port registers loaded
+puts "clock buffers resized for the SRAM pins and port registers: [size_buffers [clock_buffers] 0]"
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
 # Report the trees
 report_arrival
+foreach net $taps {
+  set registers [tree_registers $net]
+  if {![llength $registers]} continue
+  set times [lmap register $registers { arrival "[$register getName]/CLK" }]
+  set driver [net_driver $net]
+  puts [format "tap %-28s %4d free registers, clock %.3f at the tap, %.3f to %.3f mean %.3f ns" [$net getName] \
+    [llength $times] [arrival "[[$driver getInst] getName]/X"] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+    [expr {[tcl::mathop::+ 0.0 {*}$times] / [llength $times]}]]
+}
 report_clock_skew -setup
 report_clock_skew -hold
 report_slack
@@ -738,7 +1153,13 @@ puts [format "hold buffers %d, %.0f um2, %.2f%% of %.0f um2 of standard cells" \
 # The hold buffers and the gate clones load the enable and scan enable nets, whose slew then passed 1.2 ns.
 repair_design
 
-# Legalize
+# Size up clock buffers once more, then legalize
+# In run 24 an SRAM clock pin on a tap's last stage still saw 229 ps at the slow corner after the timing
+# repair, so the check is repeated here, on the legal placement.
+detailed_placement
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+puts "clock buffers resized after the timing repair: [size_buffers [clock_buffers] 0]"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
