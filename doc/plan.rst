@@ -69,18 +69,50 @@ Clock trees
 
 The ``clk_core`` tree has three parts. A trunk, laid by script from the pin on
 the south edge, halves the free-running registers and the outer clock gates
-across the long side of their spread, level by level, until each group holds
-at most 256 sinks. That gives 32 taps where the registers are, with each parent
-buffer midway between its children and a repeater every 600 um. Each tap is a
-chain of three ``sg13g2_buf_16``, and below the taps and below every clock
-gate the tree builder makes local trees with leaf clusters of at most 8 sinks.
-A clock gate is placed at the centroid of its registers before the trunk is
-laid, and a gate whose registers span more than 400 um or fall apart at a gap
-of more than 100 um is cloned, one clone to each cluster. A gate, a port
-register or an SRAM clock pin that is still late then joins its tree one
-buffer higher, so no delay buffers balance the trees. The scan chains start and
-end on free-running flops, because a scan chain end is a port register in
-``func``. ``clk_ring`` keeps a plain tree from the tree builder.
+across the long side of their spread, level by level, with each gate weighed
+by the registers behind it, until each group clocks about 320 registers. That
+gives 32 taps where the registers are. Each tap is a chain of three buffers at
+the centroid of its registers, and below the taps and below every clock gate
+the tree builder makes local trees with leaf clusters of at most 8 sinks
+within 60 um. A clock gate is placed at the centroid of its registers before
+the trunk is laid, and a gate whose registers span more than 400 um or fall
+apart at a gap of more than 100 um is cloned, one clone to each cluster. The
+scan chains start and end on free-running flops, because a scan chain end is
+a port register in ``func``. ``clk_ring`` keeps a plain tree from the tree
+builder.
+
+Each buffer is sized for the load that it drives. The tree builder is given
+``sg13g2_buf_2``, ``_4`` and ``_8``, with ``_8`` at the root, and it takes
+``_8`` for nearly every node. Every leaf buffer, every tap stage and every
+buffer that the script lays is then given the smallest size whose slew at its
+loads is at most 180 ps at the slow corner, or 150 ps where an SRAM clock pin
+is among the loads, from ``sg13g2_buf_1`` up. In run 24 (trial 16) this put
+863 of 2,033 leaves on ``sg13g2_buf_1`` and 1,037 on ``sg13g2_buf_2``, and
+180 ps at the slow corner gave at most 138 ps at a clock pin at the typical
+corner. The SRAM pins need the tighter figure because their wire-bound slew
+grows less from the typical to the slow corner: at 180 ps one reached 150 ps
+at the typical corner (trial 15). Leaf clusters stay at 8 sinks, the fanout limit of the
+Liberty views, since the smallest buffers meet the slew at that size. The trunk
+keeps ``sg13g2_buf_16`` with a repeater every 600 um, because its branches
+carry the clock across the die, and in run 24 small buffers there put the taps
+between 3.5 and 5.8 ns. The inner nodes of the local trees keep ``_8``: with
+every node at its smallest size the taps' delays spread so far that the tap
+chains fell up to 0.77 ns short of one delay. A last pass sizes up any clock buffer whose
+loads are over their figure after the gates, SRAM pins and port registers have
+moved.
+
+The tree is balanced by arrival, not by length. Each tap's chain is chosen
+from ten chains, from three ``sg13g2_buf_16`` down to three ``sg13g2_buf_2``,
+so that the delay from the tap's input to the mean clock arrival of its
+registers is the same at every tap, within the slew figure. The target is the
+slowest tap's fastest chain. The trunk is then laid again from the taps up:
+each parent buffer sits on the path between its two children where both
+branches reach their registers at the same time, by a delay model (a base, a
+delay per millimetre and a delay per repeater) fitted to the trunk's own
+branches. Three rounds are laid and the one with the least spread between the
+taps is kept. A gate, a port register or an SRAM clock pin that is still late
+then joins its tree one buffer higher, and the taps and the trunk are balanced
+once more on every register below each tap.
 
 .. list-table::
    :header-rows: 1
@@ -97,16 +129,18 @@ end on free-running flops, because a scan chain end is a port register in
    * - SRAM clock pin against the earliest register at its port
      - never later
      - slow
-   * - Insertion delay of ``clk_core``
-     - 3.5 ns at most, with no delay buffers
+   * - Insertion delay of ``clk_core`` (mean register arrival)
+     - 3.5 ns at most
      - slow
-   * - Clock power
-     - reported, with default activity, after the tree
+   * - Clock group of the power report, workload activity
+     - 46 mW at most
      - typical
 
 The clock-tree stage reports each figure in its log (``clk_core arrival``,
-``port registers``, ``clock pin slew at the typical corner`` and the clock
-power from a session with only the typical corner loaded).
+``port registers``, ``tap chains tuned``, ``trunk balanced``, ``clock pin slew
+at the typical corner`` and the clock power with default activity from a
+session with only the typical corner loaded). The clock group with the
+workload's activity comes from ``make power-breakdown`` after sign-off.
 
 Event pipeline
 --------------
@@ -243,7 +277,15 @@ are three records wide. Nothing is padded and no function is cut.
 SRAMs, clock gates and synchronizers sit behind the wrappers ``sram_map``,
 ``sram_bank``, ``sram_word``, ``clock_gate`` and ``sync_cell``. Clock gates
 (``sg13g2_slgcp_1``, test enable from ``scan_en``) gate each CAN channel, the
-correlator table and the configuration registers.
+correlator table and the configuration registers. Within each CAN channel,
+three more gates clock the registers that load only on a time-quantum tick or
+on the sample strobe, which the workload gives in one cycle of three and one
+of 120: the bit timing on the tick, the frame decoder with its destuffer and
+CRCs on the strobe, and the frame and error counters on the strobe and the
+clearing write. Each of them takes the channel gate's enable into its own and
+runs from ``clk_core``, so that its registers sit one gate below the tree. Of
+each channel's registers only the synchronizer, the header valid flag and the
+header age still see every cycle while the channel is enabled.
 
 Memories
 --------

@@ -208,3 +208,21 @@ the 1.788 mm2 of macros.
      - 0
      - clean
      - 1.308 after the clock trees
+   * - `23 <23-clock-power-breakdown.rst>`_
+     - 67b5ee0, depth 16 (frozen)
+     - Clock power breakdown of run 22's final databases: 66.141 mW of clock group, 3,169 of 3,209 clock buffers at ``sg13g2_buf_16``
+     - as run 22
+     - as run 22
+     - as run 22
+     - as run 22
+     - as run 22
+     - 1.308 after the clock trees
+   * - `24 <24-clock-tree-trials.rst>`_
+     - 67b5ee0 and the gated CAN receivers of 0f07b1c
+     - Sixteen clock-tree trials at four threads, two routed globally; the tree of 2d488b2 (trial 16) puts the port registers within 0.365 ns of the mean before routing, with every clock pin under 150 ps
+     - not judged (after the clock trees only)
+     - not judged
+     - not judged
+     - 0 (trials 4 and 12)
+     - not routed
+     - not measured
