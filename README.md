@@ -33,6 +33,37 @@ runs 20 and 21, which signed that build off in run 19's clone.
 `runs/22-fresh-release.rst` gives the details, and every figure below comes
 from run 22 unless its source says otherwise.
 
+### After release 1.2: clock power
+
+Release 1.2 spends 66.1 of its 125.7 mW in the clock group of the power
+report at the typical corner with the workload's activity (run 23, from run
+22's databases with `make power-breakdown`). 3,169 of its 3,209 clock buffers
+are `sg13g2_buf_16`, the leaf buffers alone take 36.0 mW, and 179 of each CAN
+receiver's 190 registers on the channel clock load only on a time-quantum tick
+or on the sample strobe. Three changes aim at the 46 mW that release 1.3 is to
+meet, and none of them is signed off yet:
+
+- The CAN receivers clock their bit timing, decoder and counters through three
+  more gates on the tick and the strobe (commits 42d6e7e and 0f07b1c, 2,864
+  flops). `scripts/can_gating_lockstep.sh` runs them beside the receivers of
+  release 1.2 for 20 million cycles and finds every output equal.
+- The clock tree is sized for its load and balanced by arrival (commit
+  2d488b2, `doc/plan.rst`). In its trial on the gated RTL (run 24, trial 16)
+  the tree alone gave a mean insertion of 3.29 ns at the slow corner, every
+  clock pin under 150 ps at the typical corner (138 ps), and 19.1 mW in the
+  clock group with default activity against 60.0 mW for run 22's tree, but
+  three port registers at up to 0.365 ns from the mean against the plan's
+  300 ps.
+- `make signoff` also runs the lockstep check and the power breakdown on each
+  stepping.
+
+The workload figures of the new clock group come only from a sign-off of the
+rebuilt layout, which has not finished at this commit. The mutant check now
+draws a survivor that the locked bench cannot catch (below), so that check
+stands on the pending list.
+
+### Release 1.2
+
 Stepping A: `SIGNOFF PASS` with 30 checks passed, among them the lock, setup, hold and
 output hold at every corner and mode, transition, capacitance, port skew,
 clock pin slew, equivalence, gate-level simulation, bench, coverage, mutants,
@@ -122,7 +153,13 @@ what identifies a release.
 
 ## RTL freeze
 
-The RTL is frozen as it stands at commit 67b5ee0, with a correlator depth of 16.
+Release 1.2 is built from the RTL frozen as it stands at commit 67b5ee0. The
+RTL for release 1.3 is frozen at commit 0f07b1c, after two changes for clock
+power whose reason is run 23's breakdown: the CAN receivers' new gates
+(42d6e7e), and those gates moved beside the channel gate so that their
+registers sit one gate below the clock tree (0f07b1c, for run 24's trial 7).
+
+Release 1.2's freeze of 67b5ee0 has a correlator depth of 16.
 The tag `rtl-freeze-a` marked it in working copies; the hash identifies it. Five changes followed the first freeze
 (f1f4d85), each named with its reason in its commit: the time base gives each
 consumer group a registered copy of the count (run 08's worst path), the CAN
@@ -148,7 +185,9 @@ in `$PDK_ROOT`, and the `signoff` command, which is the project's sign-off.
 | `make cts`, `make route`, `make eco`, `make final` | Clock trees with timing repair, global and detailed routing, the repair stage on the routed database, and the final database, netlist, DEF, GDS, layout picture and unit map |
 | `make power-sources` | Writes the IR feed points of `signoff/mta.power.toml` from the final database |
 | `make views` | Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
-| `make signoff` | Rebuilds both steppings to their GDS and views and writes the IR feed points, then runs, side by side, `signoff run signoff/mta.toml` with the project's own checks on stepping A (scan flush through every chain on the final netlist, reset from an unknown start, hold-buffer share, no TopMetal2 shape, strict antenna deck) and the same for stepping B (`make signoff-b`) |
+| `make signoff` | Rebuilds both steppings to their GDS and views and writes the IR feed points, then runs, side by side, `signoff run signoff/mta.toml` with the project's own checks on stepping A (scan flush through every chain on the final netlist, reset from an unknown start, hold-buffer share, no TopMetal2 shape, strict antenna deck, the CAN gating lockstep check, the clock power breakdown) and the same for stepping B (`make signoff-b`) |
+| `make power-breakdown`, `make power-breakdown-b` | The clock group of the power report at the typical corner with the workload's activity, by tree level, by unit and by how the registers load, from a finished sign-off run of the same database; fails where it does not reproduce the sign-off command's clock and sequential totals within 0.1% (`flow/power_breakdown.tcl`, `scripts/power_breakdown.py`) |
+| `make can-gating-lockstep` | The CAN receivers with their clock gates beside the receivers before the gates (commit 1928f8b) in Verilator, 20 million cycles, every output and the signals between the submodules compared in each cycle; `make can-gating-lockstep-selftest` breaks one enable term in each of four copies and expects each to fail |
 | `make strict-antenna GDS=... ANTENNA_DB=...` | The stricter copy of the kit's antenna deck, derived at run time in `build/scripts`, on a final GDS: fails on a gate over 220 and lists those between 200 and 220 by instance and pin (`scripts/strict_antenna.sh`) |
 | `make eco-b`, `make views-b`, `make signoff-b` | Stepping B: the repair stage with `constraints/stepping_b.sdc` on stepping A's final database into `build/flow/b`, its views, and `signoff run signoff/mta_b.toml` with the own checks on its layout, including `make eco-changes` (no flop or SRAM moved, touched instances within 5%) |
 | `make stepping-b-preview` | Pins over 0.8 ns and hold endpoints that 60 ps of uncertainty breaks, on stepping A's final database |
@@ -168,6 +207,20 @@ inputs changes.
 - `runs/`: the run table and a record of each run that decided something
 
 ## Open items
+
+- Release 1.3 (clock power) is not signed off: the layout with the gated CAN
+  receivers and the new clock tree has not finished a sign-off run at this
+  commit, so its clock group with the workload's activity is not measured.
+- In the tree of commit 2d488b2 the buffer sized up for the SRAM clock pin of
+  `u_event_bank0` is the last stage of a tap, which moved three port
+  registers of that tap to 0.365 ns from the mean before routing (run 24,
+  trial 16). The kept round of the trunk balance is not reproduced when it is
+  laid again (0.602 ns of spread between the taps against 0.448 ns), and the
+  tap chains reach one delay only within 0.27 ns.
+- Free-running registers that load in under 5% of the workload's cycles and
+  that no gate serves: 1,303 (run 23), among them `u_can_merge.can_header`
+  (63), the four `u_event_buffer.queue` entries (160) and
+  `u_core_station.can_group_data` (38). They are not gated.
 
 - The strict antenna deck lists one gate between 200 and 220 in both
   steppings: `_189884_/B1` at 200.2 on Metal4, a standard cell's input. Such
@@ -196,7 +249,17 @@ inputs changes.
   corners in one session, where sign-off picks it at one corner. On run 14's
   stepping B database this read `event_data[60]`'s output hold 6 ps more
   optimistic than sign-off; the hold repair's 50 ps margin covers it.
-- Mutants: 26 of 30 over all modules (bar 26) and 18 of 20 in control logic,
+- Mutants on the RTL of 0f07b1c: 25 of 30 over all modules against the bar of
+  26, so `mta*:mutants:all` stands in `signoff/pending`. The new survivor 18
+  holds one CAN receiver's tick gate open, which clocks its bit timing while
+  the channel is disabled; with that change the lockstep check saw the bit
+  timing's outputs to the decoder differ from cycle 13,024 and every port
+  equal over 20 million cycles. The locked bench cannot grow in this release.
+  A first version of the gates inside the bit timing and the frame decoder
+  drew survivor `u_frame_decoder.ide` never reset, which no test sees because
+  the field is written before it is read; that version was not kept, and the
+  register is unchanged.
+- Mutants of release 1.2: 26 of 30 over all modules (bar 26) and 18 of 20 in control logic,
   on the draw of run 14's RTL. The four survivors over all modules need a
   2^34-cycle timestamp, a jitter deviation of 2 to 4 million cycles (about
   26 ms of simulation, past the bench's 40 s), differ only in the first clock
