@@ -99,7 +99,11 @@ between 3.5 and 5.8 ns. The inner nodes of the local trees keep ``_8``: with
 every node at its smallest size the taps' delays spread so far that the tap
 chains fell up to 0.77 ns short of one delay. A last pass sizes up any clock buffer whose
 loads are over their figure after the gates, SRAM pins and port registers have
-moved.
+moved, and again after the stage's timing repair. Where such a buffer shares
+its net with an SRAM clock pin, the pin gets a buffer of its own beside the
+macro instead, because sizing up the shared driver moved the registers on its
+net (three port registers to 0.365 ns in run 24, trial 16, and 0.283 ns with
+the buffer of its own, trial 17).
 
 The tree is balanced by arrival, not by length. Each tap's chain is chosen
 from ten chains, from three ``sg13g2_buf_16`` down to three ``sg13g2_buf_2``,

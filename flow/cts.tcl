@@ -688,6 +688,31 @@ proc node_slew {inst} {
   }
   return $clock_node_slew
 }
+# Give an SRAM clock pin a buffer of its own beside the macro
+# Sizing up a driver that shares its net with an SRAM pin would move the registers on that net too, which
+# put three port registers of run 24 (trial 16) over their target. The SRAM pin has the lead to spare.
+set sram_split_count 0
+proc buffer_sram_pin {iterm} {
+  global dbu clock_buffer sram_split_count sized_buffers sram_clock_slew
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set height [[[ord::get_db] findMaster $clock_buffer] getHeight]
+  set macro_box [[$iterm getInst] getBBox]
+  set middle [expr {([$macro_box yMin] + [$macro_box yMax]) / 2}]
+  set buffer_y [expr {$y > $middle ? [$macro_box yMax] + 5 * $dbu : [$macro_box yMin] - 5 * $dbu - $height}]
+  set below [buffer_sinks [$iterm getNet] [list $iterm] $x $buffer_y "sram_clock_split_[incr sram_split_count]"]
+  set buffer [[net_driver $below] getInst]
+  detailed_placement
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  foreach master $sized_buffers {
+    replace_cell [$buffer getName] $master
+    sta::worst_slack_cmd max
+    if {[load_slew $buffer] <= $sram_clock_slew} break
+  }
+  return $buffer
+}
 proc size_buffers {insts from_smallest} {
   global sized_buffers
   set ordered [lsort -integer -decreasing -index 0 [lmap inst $insts { list [buffer_depth $inst] $inst }]]
@@ -699,6 +724,20 @@ proc size_buffers {insts from_smallest} {
       set index [expr {$from_smallest ? 0 : max(0, [lsearch $sized_buffers $before])}]
       set target [node_slew $inst]
       if {!$from_smallest && [load_slew $inst] <= $target} continue
+      if {!$from_smallest} {
+        set sram_pins {}
+        set others 0
+        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+          if {[$iterm isOutputSignal]} continue
+          if {[[[$iterm getInst] getMaster] isBlock]} { lappend sram_pins $iterm } else { incr others }
+        }
+        if {[llength $sram_pins] && $others} {
+          foreach iterm $sram_pins { buffer_sram_pin $iterm }
+          incr changed
+          set target [node_slew $inst]
+          if {[load_slew $inst] <= $target} continue
+        }
+      }
       foreach master [lrange $sized_buffers $index end] {
         replace_cell [$inst getName] $master
         if {[load_slew $inst] <= $target} break

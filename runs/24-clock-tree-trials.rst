@@ -1,12 +1,12 @@
 Run 24: clock tree trials
 =========================
 
-Run 24 is sixteen trials of ``flow/cts.tcl``, each at four threads from a
+Run 24 is seventeen trials of ``flow/cts.tcl``, each at four threads from a
 placed database, judged at the end of the clock-tree stage and, for two of
 them, after global routing. Trials 1 to 6, 8, 10, 11 and 13 start from run
 22's placement (RTL of 67b5ee0). Trials 7, 9, 12 and 14 to 16 start from the
 placement of the gated CAN receivers (commit 0f07b1c for 9 and later, the
-earlier nesting of the gates for 7). Figures are from each trial's
+earlier nesting of the gates for 7); trial 17 as well. Figures are from each trial's
 ``cts.log``: arrival and port skew at the slow corner after the stage's
 timing repair, clock pin slew and the clock group of ``report_power`` (default
 activity, not the workload) at the typical corner.
@@ -103,6 +103,12 @@ so the flow sizes the buffers itself by the slew at their loads.
      - 0.365 ns, 3 over
      - 138 ps
      - 19.1 mW
+   * - 17
+     - an SRAM pin on a shared net gets a buffer of its own instead
+     - 3.294 (3.739)
+     - 0.283 ns, none over
+     - 138 ps
+     - 19.1 mW
 
 Trial 1 put the taps between 3.5 and 5.8 ns, because the sizing read the
 slew at the buffer's own pin and not at the end of its 600 um wire, so the
@@ -136,8 +142,10 @@ timing repair. Trial 16 has both changes, and it is the tree of commit
 register), but the buffer that it sized up for the SRAM pin was the last
 stage of ``clock_tap_31``, which also drives that tap's registers, so three
 port registers there moved over the 300 ps target (0.365 ns worst, within the
-specification's 500 ps). The SRAM pin should get a buffer of its own there
-instead, which is not tried yet.
+specification's 500 ps). In trial 17 such an SRAM pin gets a buffer of its
+own beside the macro, sized for 150 ps, and the shared driver keeps its size:
+every port register is within 0.283 ns of the mean and every clock pin under
+150 ps (138 ps). That is the tree of the commit after 2d488b2.
 
 Two more weaknesses showed in the logs. The round that the trunk keeps is laid
 again from delays measured on the last round's trunk, and in trials 15 and 16

@@ -214,9 +214,11 @@ inputs changes.
 - In the tree of commit 2d488b2 the buffer sized up for the SRAM clock pin of
   `u_event_bank0` is the last stage of a tap, which moved three port
   registers of that tap to 0.365 ns from the mean before routing (run 24,
-  trial 16). The kept round of the trunk balance is not reproduced when it is
-  laid again (0.602 ns of spread between the taps against 0.448 ns), and the
-  tap chains reach one delay only within 0.27 ns.
+  trial 16). The next commit gives such a pin a buffer of its own (trial 17:
+  0.283 ns, none over 300 ps); no layout of that tree has been routed. The
+  kept round of the trunk balance is not reproduced when it is laid again
+  (0.602 ns of spread between the taps against 0.448 ns), and the tap chains
+  reach one delay only within 0.27 ns.
 - Free-running registers that load in under 5% of the workload's cycles and
   that no gate serves: 1,303 (run 23), among them `u_can_merge.can_header`
   (63), the four `u_event_buffer.queue` entries (160) and
