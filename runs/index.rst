@@ -226,3 +226,12 @@ the 1.788 mm2 of macros.
      - 0 (trials 4 and 12)
      - not routed
      - not measured
+   * - `25 <25-gated-layout.rst>`_
+     - 0f07b1c, gated CAN receivers
+     - Fresh clone at 2d488b2, make signoff: routed, both repair stages; stepping A SIGNOFF FAIL (clock pin slew 265 ps, record), clock group 17.689 mW and total 62.795 mW with the workload; stepping B's sign-off not finished
+     - +0.058 (A stage)
+     - 0
+     - +0.042 (A)
+     - 0
+     - clean
+     - 1.196 after the clock trees

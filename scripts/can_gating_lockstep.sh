@@ -22,9 +22,10 @@ work=$(realpath -m "$work")
 cd "$(dirname "$0")/.."
 [ -n "$rtl" ] || rtl=$(pwd -P)/rtl
 
-# Keep the run folder out of the work tree, since it is emptied first.
+# Keep the run folder out of the sources, since it is emptied first: outside the checkout or under build/.
 case "$work/" in
-  "$(pwd -P)"/*) fail "WORK $work is inside the repository" ;;
+  "$(pwd -P)"/build/*) ;;
+  "$(pwd -P)"/*) fail "WORK $work is inside the repository and not under build/" ;;
 esac
 
 # Check tools and inputs

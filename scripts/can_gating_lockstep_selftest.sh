@@ -8,7 +8,8 @@ work=${1:-}
 work=$(realpath -m "$work")
 cd "$(dirname "$0")/.."
 case "$work/" in
-  "$(pwd -P)"/*) echo "SELFTEST FAIL: WORK $work is inside the repository"; exit 1 ;;
+  "$(pwd -P)"/build/*) ;;
+  "$(pwd -P)"/*) echo "SELFTEST FAIL: WORK $work is inside the repository and not under build/"; exit 1 ;;
 esac
 rm -rf "$work"
 mkdir -p "$work"

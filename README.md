@@ -40,8 +40,8 @@ report at the typical corner with the workload's activity (run 23, from run
 22's databases with `make power-breakdown`). 3,169 of its 3,209 clock buffers
 are `sg13g2_buf_16`, the leaf buffers alone take 36.0 mW, and 179 of each CAN
 receiver's 190 registers on the channel clock load only on a time-quantum tick
-or on the sample strobe. Three changes aim at the 46 mW that release 1.3 is to
-meet, and none of them is signed off yet:
+or on the sample strobe. Two changes aim at the 46 mW that release 1.3 is to
+meet, and neither is signed off yet:
 
 - The CAN receivers clock their bit timing, decoder and counters through three
   more gates on the tick and the strobe (commits 42d6e7e and 0f07b1c, 2,864
@@ -54,13 +54,22 @@ meet, and none of them is signed off yet:
   clock group with default activity against 60.0 mW for run 22's tree, but
   three port registers at up to 0.365 ns from the mean against the plan's
   300 ps.
-- `make signoff` also runs the lockstep check and the power breakdown on each
-  stepping.
+`make signoff` now also runs the lockstep check and the power breakdown on
+each stepping.
 
-The workload figures of the new clock group come only from a sign-off of the
-rebuilt layout, which has not finished at this commit. The mutant check now
-draws a survivor that the locked bench cannot catch (below), so that check
-stands on the pending list.
+Run 25 built this RTL with the tree of 2d488b2 from a fresh clone and
+routed it. Its repair stage closed stepping A at +0.058 ns of setup and
++0.043 ns of fast hold, and the sign-off command's power step, at the typical
+corner with the workload's activity, gives 17.7 mW in the clock group and
+62.8 mW in all (66.1 and 125.7 mW in run 22). Stepping A's sign-off fails
+(`SIGNOFF FAIL`, 27 passed) on the clock pin slew, where 66 of 10,143 clock
+pins are over 150 ps at the typical corner, up to 265 ps, because the repair
+stage's clock moves hung buffers on the new small leaf buffers, and on the
+record, whose figures are release 1.2's. Stepping B's repair stage left three
+pins over 0.8 ns, and its sign-off had not finished at this commit.
+`runs/25-gated-layout.rst` gives the details. The mutant check now draws a
+survivor that the locked bench cannot catch (below), so that check stands on
+the pending list.
 
 ### Release 1.2
 
@@ -208,9 +217,21 @@ inputs changes.
 
 ## Open items
 
-- Release 1.3 (clock power) is not signed off: the layout with the gated CAN
-  receivers and the new clock tree has not finished a sign-off run at this
-  commit, so its clock group with the workload's activity is not measured.
+- Release 1.3 (clock power) is not signed off. In run 25 stepping A's
+  sign-off failed the clock pin slew (66 pins over 150 ps, 265 ps worst) and
+  the record, stepping B's repair stage left three pins over 0.8 ns
+  (0.8125 ns worst), and stepping B's sign-off did not finish. The repair stage's clock moves
+  (`flow/eco_clock.tcl`) pick a net by arrival and reach and never size the
+  driver that they load; with leaves sized for their own load that overloads
+  them (`clock_eco_balance_2` on an `sg13g2_buf_1` leaf). They must size up
+  or avoid a weak driver.
+- The tree meets its targets on the placement's parasitics, not on the
+  extracted ones: in run 25 the port registers' offset grew from 0.365 ns at
+  the clock-tree stage to 0.623 ns on the routed database (163 over 0.35 ns),
+  and the repair stage still moved 163 port registers, 3 SRAM clock pins and
+  5 launch registers (115, 2 and 15 in run 22). The tree is to be balanced
+  again on the global routes, or its wire model fitted to the extracted clock
+  nets.
 - In the tree of commit 2d488b2 the buffer sized up for the SRAM clock pin of
   `u_event_bank0` is the last stage of a tap, which moved three port
   registers of that tap to 0.365 ns from the mean before routing (run 24,
@@ -276,6 +297,6 @@ inputs changes.
   from random starts are gate-level only.
 - The block is about 50,000 logic cells at the smallest accepted correlator
   depth, against the 32,000 planned; the plan gives the reasons by unit.
-- CI took 22 minutes in a fresh clone with an empty home (commit 5c23649,
-  "ci: 6 passed, 0 failed"), most of it in the mutants and the flow through
-  global placement.
+- CI took 24 minutes in a fresh clone with an empty home (commit b60666e,
+  "ci: 6 passed, 0 failed", with the mutant check open on its pending row),
+  most of it in the mutants and the flow through global placement.
