@@ -461,6 +461,9 @@ for {set round 2} {$round <= $last_round} {incr round} {
   lassign [round_state] round_masters round_signatures
   remove_fillers
   global_route -start_incremental
+
+  # Repair the leaves that round 1's clock moves loaded, on the parasitics of their new routes
+  if {$clock_repair && $round == 2} { puts "eco: clock nets repaired after the moves: [split_slow_leaves 0.135]" }
   repair_round $round
   route_changes $round $round_masters $round_signatures
   if {$round == $last_round} break

@@ -108,12 +108,32 @@ proc split_slow_leaves {limit} {
   set buffers 0
   set index 0
   set skipped 0
+  set resized 0
   dict for {name pending} $slow {
     set net [$block findNet $name]
     set driver [clock_driver $net]
     if {$driver eq "NULL"} {
       incr skipped
       continue
+    }
+
+    # Size up a small leaf buffer first, which keeps its registers where they are in the tree
+    # The clock tree sizes its leaves for their own load, and a later clock move can load one past its slew (run 25).
+    set driver_inst [$driver getInst]
+    set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+    set size [lsearch $sizes [[$driver_inst getMaster] getName]]
+    if {$size >= 0 && $size < [llength $sizes] - 1} {
+      foreach larger [lrange $sizes [expr {$size + 1}] end] {
+        replace_cell [$driver_inst getName] $larger
+        sta::worst_slack_cmd max
+        set over 0
+        foreach iterm $pending { if {[clock_pin_slew [clock_sta_pin $iterm] $scenes] > $limit} { incr over } }
+        if {!$over} break
+      }
+      if {!$over} {
+        incr resized
+        continue
+      }
     }
     lassign [clock_center [$driver getInst]] driver_x driver_y
 
@@ -180,9 +200,9 @@ proc split_slow_leaves {limit} {
     }
     if {$rounds} { incr split }
   }
-  puts [format "eco: split %d of %d clock nets with register clock pins over %.0f ps at typical (worst %.0f ps), %d buffers added, %d nets without a driver skipped" \
-    $split [dict size $slow] [expr {$limit * 1000}] [expr {$worst * 1000}] $buffers $skipped]
-  return $split
+  puts [format "eco: split %d of %d clock nets with register clock pins over %.0f ps at typical (worst %.0f ps), %d buffers added, %d drivers sized up instead, %d nets without a driver skipped" \
+    $split [dict size $slow] [expr {$limit * 1000}] [expr {$worst * 1000}] $buffers $resized $skipped]
+  return [expr {$split + $resized}]
 }
 
 # Find the registers on port paths of the timed ports

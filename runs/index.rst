@@ -235,3 +235,12 @@ the 1.788 mm2 of macros.
      - 0
      - clean
      - 1.196 after the clock trees
+   * - `26 <26-repair-stage-trial.rst>`_
+     - 0f07b1c, gated CAN receivers
+     - Stepping A's repair stage on run 25's routed database with leaf sizing after the clock moves: no clock pin over 150 ps at the typical corner (133.1 ps)
+     - +0.117 (A stage)
+     - 0
+     - +0.050 (A stage)
+     - 0
+     - not checked
+     - as run 25
