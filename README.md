@@ -220,11 +220,14 @@ inputs changes.
 - Release 1.3 (clock power) is not signed off. In run 25 stepping A's
   sign-off failed the clock pin slew (66 pins over 150 ps, 265 ps worst) and
   the record, stepping B's repair stage left three pins over 0.8 ns
-  (0.8125 ns worst), and stepping B's sign-off did not finish. The repair stage's clock moves
-  (`flow/eco_clock.tcl`) pick a net by arrival and reach and never size the
-  driver that they load; with leaves sized for their own load that overloads
-  them (`clock_eco_balance_2` on an `sg13g2_buf_1` leaf). They must size up
-  or avoid a weak driver.
+  (0.8125 ns worst), and stepping B's sign-off did not finish. The repair
+  stage's clock moves (`flow/eco_clock.tcl`) pick a net by arrival and reach
+  and never size the driver that they load, which overloaded leaves sized for
+  their own load (`clock_eco_balance_2` on an `sg13g2_buf_1` leaf). The repair
+  stage now sizes up slow leaves and looks for them again after the moves: on
+  run 25's routed database no clock pin is over 150 ps at the typical corner
+  (133.1 ps, run 26), but no sign-off has run on that result, and stepping
+  B's three pins over 0.8 ns are not repaired.
 - The tree meets its targets on the placement's parasitics, not on the
   extracted ones: in run 25 the port registers' offset grew from 0.365 ns at
   the clock-tree stage to 0.623 ns on the routed database (163 over 0.35 ns),
