@@ -88,6 +88,23 @@ proc stronger_master {master} {
   return $best
 }
 
+# Find the net of an input port at a reported pin: the port's own pin, or a load on the port's net
+proc input_port_net {name} {
+  global block
+  if {![regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name]} {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT"} { return NULL }
+    set net [$bterm getNet]
+  } else {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    if {$inst eq "NULL"} { error "no instance $inst_name" }
+    set net [[$inst findITerm $pin_name] getNet]
+  }
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} { return NULL }
+  foreach bterm [$net getBTerms] { if {[$bterm getIoType] eq "INPUT"} { return $net } }
+  return NULL
+}
+
 # Find the instance that drives the net at a reported pin
 proc pin_driver {name} {
   global block
@@ -138,6 +155,8 @@ proc size_drivers {} {
 # A driver that is at its largest size, or a flop that must keep its size, gets a buffer. On a short net the
 # buffer sits beside the driver and takes every load. On a long one it sits halfway to the loads' centroid and
 # takes the loads nearer to it than to the driver, so that each wire is about half as long.
+# An input port's driver is outside the block: its net gets a buffer at the port, which takes every load, so
+# that the port drives one short wire (run 25's stepping B kept ring_in_data[7] at 0.81 ns for want of it).
 proc buffer_slow_nets {} {
   global block build output_stage keep_flops dbu
   set nets [dict create]
@@ -146,6 +165,11 @@ proc buffer_slow_nets {} {
       set file $build/${output_stage}_buffering_${check}_$corner.rpt
       corner_violators $corner $check $file
       foreach pin [violating_pins $file] {
+        set port_net [input_port_net $pin]
+        if {$port_net ne "NULL"} {
+          dict set nets [$port_net getName] $port_net
+          continue
+        }
         set inst [pin_driver $pin]
         if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
         if {[stronger_master [$inst getMaster]] ne "" && !($keep_flops && [[$inst getMaster] isSequential])} continue
@@ -161,16 +185,24 @@ proc buffer_slow_nets {} {
   dict for {name net} $nets {
     set driver ""
     set loads {}
+    set port ""
+    foreach bterm [$net getBTerms] { if {[$bterm getIoType] eq "INPUT"} { set port $bterm } }
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
     }
-    if {$driver eq "" || ![llength $loads]} continue
-    lassign [[$driver getInst] getLocation] driver_x driver_y
+    if {($driver eq "" && $port eq "") || ![llength $loads]} continue
+    if {$port ne ""} {
+      set box [$port getBBox]
+      set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    } else {
+      lassign [[$driver getInst] getLocation] driver_x driver_y
+    }
     set points {}
     foreach iterm $loads { lappend points [list $iterm {*}[[$iterm getInst] getLocation]] }
     set center_x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
     set center_y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 2 }]] / [llength $points]}]
-    if {abs($center_x - $driver_x) + abs($center_y - $driver_y) <= 100 * $dbu} {
+    if {$port ne "" || abs($center_x - $driver_x) + abs($center_y - $driver_y) <= 100 * $dbu} {
       set buffer_x $driver_x
       set buffer_y $driver_y
       set moved $loads
@@ -453,10 +485,11 @@ save_stage ${output_stage}_round_1
 extract_corners ${output_stage}_round_1
 eco_report "after round 1" $build/${output_stage}_round_1
 
-# Rounds 2 and 3: sizes, setup and hold again on the new routes' parasitics
-# The new cells of a round were sized without their wires. A third round runs only while setup or hold fails
-# or a pin is over its transition or capacitance limit.
-set last_round 3
+# Rounds 2 to 4: sizes, setup and hold again on the new routes' parasitics
+# The new cells of a round were sized without their wires. A further round runs only while setup or hold fails
+# or a pin is over its transition or capacitance limit. Run 25's stepping B left 3 pins over 0.8 ns after its
+# third round, whose own routes were never checked, so a fourth round may follow it.
+set last_round 4
 for {set round 2} {$round <= $last_round} {incr round} {
   lassign [round_state] round_masters round_signatures
   remove_fillers
