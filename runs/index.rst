@@ -244,3 +244,12 @@ the 1.788 mm2 of macros.
      - 0
      - not checked
      - as run 25
+   * - `27 <27-stepping-b-repair-trial.rst>`_
+     - 0f07b1c, gated CAN receivers
+     - Stepping B's repair stage on run 25's stepping A final database with a buffer at slow input ports and a fourth round: no pin over 0.8 ns (0.7699 ns worst)
+     - +0.096 (B stage)
+     - 0
+     - +0.051 (B stage)
+     - 0
+     - not checked
+     - as run 25
