@@ -140,6 +140,16 @@ once more on every register below each tap.
      - 46 mW at most
      - typical
 
+In release 1.3 (run 28) the tree alone met each target at the clock-tree
+stage: port registers within 0.283 ns of the mean, none over 300 ps, a mean
+insertion of 3.294 ns, and no clock pin over 150 ps at the typical corner
+(138 ps). On the extracted routes the port registers reached 0.539 ns from the
+mean (88 over 0.35 ns), and the repair stage after routing moved those 88 and
+four SRAM clock pins to other clock nets of their own clock. In run 28's
+sign-off of stepping A the port skew is 0.352 ns at the slow corner, the worst
+clock pin slew 131.8 ps at the typical corner and the clock group 17.5 mW with
+the workload's activity.
+
 The clock-tree stage reports each figure in its log (``clk_core arrival``,
 ``port registers``, ``tap chains tuned``, ``trunk balanced``, ``clock pin slew
 at the typical corner`` and the clock power with default activity from a

@@ -253,3 +253,12 @@ the 1.788 mm2 of macros.
      - 0
      - not checked
      - as run 25
+   * - `28 <28-release-1.3.rst>`_
+     - 0f07b1c, gated CAN receivers
+     - Release 1.3, ``make signoff`` in a fresh clone of 85df47c: both steppings pass every check but the mutants (open) and the record (renewed from this run); clock group 17.5 mW
+     - +0.042 (A), +0.056 (B)
+     - 0
+     - +0.044 (A), +0.051 (B)
+     - 0
+     - clean
+     - 1.197 after the clock trees
