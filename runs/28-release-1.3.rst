@@ -391,6 +391,17 @@ compared``), so each verdict is open on the mutants alone:
    SIGNOFF OPEN mta (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
    SIGNOFF OPEN mta_b (not signed off): 29 passed; open: mutants; not applicable: rebuilt, levels, faults, record
 
+A plain ``signoff run`` of each stepping then ran in the same clone with that
+``runs/signoff.csv``, whose content equals the record commit's, and with its
+own ``--out`` folder, at six cores each:
+
+::
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF OPEN mta (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF OPEN mta_b (not signed off): 30 passed; open: mutants; not applicable: rebuilt, levels, faults
+
 Not run
 -------
 

@@ -38,8 +38,10 @@ are not `SIGNOFF PASS`:
 - `record` failed in run 28's own sign-off runs, because the layout's figures
   had moved from release 1.2's (cell area, power, wire length, excepted
   endpoints). `signoff run ... --record` then ran on run 28's databases and
-  wrote `runs/signoff.csv`; both steppings gave `SIGNOFF OPEN` with mutants
-  open, and the record not compared in a recording run.
+  wrote `runs/signoff.csv`. A plain `signoff run` of each stepping in the
+  same clone with that file then passed the record: stepping A
+  `SIGNOFF OPEN` with 29 checks passed, stepping B `SIGNOFF OPEN` with 30,
+  mutants open in both.
 
 So release 1.3 is `SIGNOFF OPEN` for both steppings, with mutants as the one
 open item; release 1.2 (8599e3c, run 22) remains the last release with
@@ -84,8 +86,8 @@ that no clock pin is over 150 ps.
 ### Stepping A
 
 `SIGNOFF FAIL` in run 28's own sign-off run, on the record alone, with 28
-checks passed and mutants open; `SIGNOFF OPEN` with the record renewed.
-Passed: the lock, setup, hold, output hold, recovery and removal at every
+checks passed and mutants open; `SIGNOFF OPEN` with 29 checks passed once
+the record was renewed. Passed: the lock, setup, hold, output hold, recovery and removal at every
 corner and mode, transition, capacitance, fanout, port skew, clock pin slew,
 equivalence, gate-level simulation, bench, coverage, IR, power, DRC and LVS.
 The own checks passed on its layout: scan flush, reset from an unknown start,
@@ -95,8 +97,8 @@ lockstep check and the power breakdown.
 ### Stepping B
 
 `SIGNOFF FAIL` in run 28's own sign-off run, on the record alone, with 29
-checks passed and mutants open; `SIGNOFF OPEN` with the record renewed.
-It passed what stepping A passed plus `frozen` (ports, pins, pin order,
+checks passed and mutants open; `SIGNOFF OPEN` with 30 checks passed once
+the record was renewed. It passed what stepping A passed plus `frozen` (ports, pins, pin order,
 outline, clock tree and logic of stepping A's final database), and it is
 proved equivalent to the RTL frozen at 0f07b1c. Its own checks passed on its
 layout: touched instances, hold-buffer share, scan flush, reset from an
@@ -308,6 +310,6 @@ inputs changes.
   from random starts are gate-level only.
 - The block is about 50,000 logic cells at the smallest accepted correlator
   depth, against the 32,000 planned; the plan gives the reasons by unit.
-- CI took 17 minutes in a fresh clone with an empty home (commit 85df47c,
+- CI took 21 minutes in a fresh clone with an empty home (commit 32ff75a,
   "ci: 6 passed, 0 failed", with the mutant check open on its pending row),
   most of it in the mutants and the flow through global placement.
