@@ -100,3 +100,10 @@ reason = "reserved bits of the PDU header beat, and the length code, which no re
 [[retimed]]
 registers = ["lost_record[61]", "lost_record[62]"]
 reason = "the kind field of the lost-route record register is constant, and synthesis replaced its two set bits by constants"
+
+# The same testbench with the runs that do not fit among the twelve of design.json
+[[extra_bench]]
+top = "mta_tb"
+files = ["tb/can_frame_pkg.sv", "tb/can_bus_driver.sv", "tb/clock_reset_gen.sv", "tb/pdu_driver.sv", "tb/event_monitor.sv", "tb/ring_host.sv", "model/mta_model.sv", "tb/mta_tb.sv"]
+plusargs = ["+test=reset_ports", "+test=channel_enable"]
+timescale = "1ns/1ps"

@@ -1918,6 +1918,319 @@ module mta_tb;
     read_expect(MAP_MISSES, 32'h0, '1);
   endtask
 
+  // Check every port output in every cycle of a reset, from the third edge after the pin falls
+  // to the second edge after it rises. pdu_ready and event_valid stay low through the init sweep.
+  bit watch_resets = 0;
+  int core_low_edges = 0;
+  int core_high_edges = 1000;
+  int ring_low_edges = 0;
+  int ring_high_edges = 1000;
+  longint reset_port_checks = 0;
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      core_low_edges++;
+      core_high_edges = 0;
+    end else if (core_high_edges < 1000) begin
+      core_high_edges++;
+    end
+  end
+
+  always @(negedge clk_core) begin
+    if (watch_resets && core_low_edges >= 3 && core_high_edges <= 512) begin
+      reset_port_checks++;
+      if (pdu_ready !== 1'b0 || event_valid !== 1'b0)
+        error($sformatf("pdu_ready %b, event_valid %b at edge %0d of the core reset, %0d after its release",
+                        pdu_ready, event_valid, core_low_edges, core_high_edges));
+      if (core_high_edges <= 2 && event_data !== 64'd0)
+        error($sformatf("event_data %016h at edge %0d of the core reset", event_data, core_low_edges));
+    end
+    if (core_high_edges > 512)
+      core_low_edges = 0;
+  end
+
+  always @(posedge clk_ring) begin
+    if (!rst_ring_n) begin
+      ring_low_edges++;
+      ring_high_edges = 0;
+    end else if (ring_high_edges < 1000) begin
+      ring_high_edges++;
+    end
+  end
+
+  always @(negedge clk_ring) begin
+    if (watch_resets && ring_low_edges >= 3 && ring_high_edges <= 2) begin
+      reset_port_checks++;
+      if (ring_out_valid !== 1'b0 || ring_out_data !== 8'd0)
+        error($sformatf("ring_out_valid %b, ring_out_data %02h at edge %0d of the ring reset", ring_out_valid,
+                        ring_out_data, ring_low_edges));
+    end
+    if (ring_high_edges > 2)
+      ring_low_edges = 0;
+  end
+
+  // stream bytes that the station passes on, so that the ring port has input in every cycle
+  task automatic ring_filler(input int count);
+    bit [7:0] stream[$];
+    repeat (count)
+      stream.push_back(8'h11);
+    u_ring.raw(stream, 1'b0);
+  endtask
+
+  // run 13: every port in every cycle of each reset alone and of both together, in mid-traffic
+  task automatic run_reset_ports();
+    bit [31:0] data;
+    longint transfers_before;
+    real phases[3];
+    u_model.strict_order = 1;
+    phases = '{0.7, 3.3, 6.1};
+    watch_resets = 1;
+    bring_up();
+    resetup(4, 1);
+
+    // core reset alone, with records waiting and ring bytes passing
+    foreach (phases[i]) begin
+      u_event.ready_percent = 40;
+      traffic(300, 1);
+      cycles(150 + 7 * i);
+      fork
+        core_reset(24, phases[i]);
+        ring_filler(12);
+      join
+      u_event.ready_percent = 100;
+      wait_ready();
+      u_pdu.wait_idle();
+      resetup(4, 1);
+      $display("%0d core reset at %0.1f ns after the edge: %0d port checks so far", cycle(), phases[i],
+               reset_port_checks);
+    end
+
+    // ring reset alone, with PDU beats and records crossing the core ports
+    foreach (phases[i]) begin
+      u_event.ready_percent = 40;
+      traffic(200, 1);
+      cycles(40);
+      transfers_before = u_pdu.transfers;
+      fork
+        u_clock.ring_reset(4 + i, 2.0 * phases[i]);
+        ring_filler(10 + i);
+      join
+      if (u_pdu.transfers == transfers_before)
+        error("no PDU beat transferred during the ring reset");
+      u_event.ready_percent = 100;
+      u_pdu.wait_idle();
+      read(PERIOD + 1, data);
+    end
+
+    // both together, core first and then ring first
+    traffic(200, 1);
+    cycles(60);
+    fork
+      core_reset(30, 1.9);
+      begin
+        cycles(6);
+        u_clock.ring_reset(5, 7.0);
+      end
+      ring_filler(14);
+    join
+    repeat (8) @(posedge clk_ring);
+    wait_ready();
+    u_pdu.wait_idle();
+    resetup(4, 1);
+    traffic(200, 1);
+    cycles(60);
+    fork
+      u_clock.ring_reset(8, 2.0);
+      begin
+        repeat (2) @(posedge clk_ring);
+        core_reset(24, 4.4);
+      end
+      ring_filler(14);
+    join
+    repeat (8) @(posedge clk_ring);
+    wait_ready();
+    u_pdu.wait_idle();
+    resetup(4, 1);
+    traffic(40, 2);
+    u_pdu.wait_idle();
+    read(COUNTS + 1, data);
+    read(MAP_MISSES, data);
+    $display("%0d %0d port checks inside resets", cycle(), reset_port_checks);
+    if (reset_port_checks < 3000)
+      error($sformatf("only %0d port checks inside resets", reset_port_checks));
+  endtask
+
+  // Extended identifiers whose last five bits are recessive, so that a stuff bit stands before RTR
+  function automatic bit [28:0] remote_id(input int channel);
+    return {4'(channel), 20'h0_0000, 5'h1F};
+  endfunction
+
+  // a frame that the channel must drop, because the channel is disabled or leaves the disabled state on it
+  task automatic frame_dropped(input int channel, input int dlc);
+    can_job_t job;
+    job = can_job(channel, 1'b0, 1'b0, 1'b0, 1'b0, dlc, ERROR_NONE);
+    job.ignored = 1'b1;
+    can_pending++;
+    can_jobs[channel].push_back(job);
+  endtask
+
+  // a frame after the 10 recessive bits that an enabled channel waits for
+  task automatic frame_after_wait(input int channel, input bit ide, input bit [28:0] id, input bit fd, input bit rtr,
+                                  input int dlc);
+    can_pending++;
+    can_jobs[channel].push_back('{ide, id, fd, fd, rtr, 4'(dlc), ERROR_NONE, 12.0 * can_bit_ns[channel][0], 1'b0, -1,
+                                  0.0});
+  endtask
+
+  // write the enable with the timing unchanged, and wait until the write has landed
+  task automatic channel_enable(input int channel, input bit enable, input int timing[4]);
+    bit [31:0] word;
+    word = can_timing_word(timing);
+    word[31] = enable;
+    write(CAN_NOMINAL + 14'(channel), word);
+    cycles(60);
+  endtask
+
+  task automatic check_on_bus(input int channel, input string what);
+    if (can_jobs[channel].size() == 0)
+      error($sformatf("channel %0d: %s landed after the frame ended", channel, what));
+  endtask
+
+  // disable and enable one channel around three frames that it must drop
+  task automatic cut_frames(input int channel, input real delay_ns, input int timing[4]);
+
+    // disabled in mid-frame, enabled in bus idle
+    frame_dropped(channel, 8);
+    #(delay_ns);
+    channel_enable(channel, 1'b0, timing);
+    check_on_bus(channel, "the disabling write");
+    wait (can_jobs[channel].size() == 0);
+    channel_enable(channel, 1'b1, timing);
+    frame_after_wait(channel, 1'b1, remote_id(channel), 1'b0, 1'b1, 15 - channel % 9);
+    wait (can_jobs[channel].size() == 0);
+
+    // disabled in bus idle, enabled in mid-frame
+    channel_enable(channel, 1'b0, timing);
+    frame_dropped(channel, 8);
+    #(delay_ns);
+    channel_enable(channel, 1'b1, timing);
+    check_on_bus(channel, "the enabling write");
+    frame_after_wait(channel, 1'b0, 29'(11'h120 + channel), 1'b0, 1'b1, channel % 9);
+    wait (can_jobs[channel].size() == 0);
+
+    // disabled and enabled again within one frame
+    frame_dropped(channel, 8);
+    #(delay_ns);
+    channel_enable(channel, 1'b0, timing);
+    channel_enable(channel, 1'b1, timing);
+    check_on_bus(channel, "the enabling write");
+    frame_after_wait(channel, 1'b0, 29'(11'h120 + channel), 1'b1, 1'b0, 9 + channel % 3);
+    frame_after_wait(channel, 1'b1, remote_id(channel), 1'b0, 1'b1, channel % 4);
+    wait (can_jobs[channel].size() == 0);
+  endtask
+
+  function automatic real cut_delay(input int channel);
+    return (6.0 + 13.0 * channel / 16.0) * can_bit_ns[channel][0];
+  endfunction
+
+  // run 14: channels disabled and enabled again in mid-frame and in bus idle, over the phases of a bit
+  task automatic run_channel_enable();
+    bit [31:0] data;
+    int fast[4];
+    u_model.strict_order = 0;
+    bring_up();
+    fast = '{1, 2, 1, 1};
+    for (int c = 0; c < 16; c++) begin
+      map_place(map_key(5'(c), 1'b0, 29'(11'h120 + c)), 300 + c);
+      map_place(map_key(5'(c), 1'b1, remote_id(c)), 300 + c);
+      entry_setup(300 + c, 1, 0, 1);
+      can_timing(c, 1'b1, fast, fast);
+    end
+    sync();
+    $display("%0d channels at 12 clk_core cycles a bit", cycle());
+
+    // Work on four channels at a time. The delays step by 13/16 of a bit from channel to channel,
+    // so that the writes land at every phase of a bit.
+    for (int group = 0; group < 4; group++) begin
+      fork
+        cut_frames(group, cut_delay(group), fast);
+        cut_frames(group + 4, cut_delay(group + 4), fast);
+        cut_frames(group + 8, cut_delay(group + 8), fast);
+        cut_frames(group + 12, cut_delay(group + 12), fast);
+      join
+      $display("%0d channels %0d, %0d, %0d and %0d disabled and enabled in mid-frame", cycle(), group, group + 4,
+               group + 8, group + 12);
+    end
+    cycles(200);
+    can_status_check();
+    for (int c = 0; c < 16; c++)
+      read(COUNTS + 14'(300 + c), data);
+    read_expect(MAP_MISSES, 32'h0, '1);
+  endtask
+
+  // Long interval for the upper jitter limit. The deviation saturates from 2^22 cycles up, and the
+  // limit adder takes it in carry-save form. Stamp the second beat just above 3 * 2^20, with the
+  // interval between 2^21 and 2^22 cycles, so that bit 20 of both carry-save operands is set and
+  // the carry into bit 21 of the limit sum is 0. No stamp below 3 * 2^20 gives that case, and no
+  // register sets the time base or an arrival, so the bench runs the time base up to the stamp.
+  // That takes about 26 ms of simulated time.
+  localparam longint LONG_STAMP = (longint'(3) << 20) + 64;
+
+  // run 15: one interval of over three million cycles, outside the sign-off runs for its length
+  task automatic run_long_interval();
+    bit [31:0] data;
+    longint at[$];
+    longint first;
+    longint interval;
+    int expected;
+    u_model.strict_order = 1;
+    bring_up();
+
+    // quiet every unit that the interval does not need
+    write(CONTROL, 32'h0);
+    for (int c = 0; c < 16; c++)
+      write(CAN_NOMINAL + 14'(c), 32'h0024_9380);
+    map_place(map_key(5'd16, 1'b0, 29'h4C0), 7);
+    entry_setup(7, 0, 0, 1);
+    sync();
+
+    // first beat, then the second at the chosen stamp
+    beats_at('{29'h4C0}, '{0}, at);
+    first = at[0] - offset;
+    interval = LONG_STAMP - first;
+    $display("%0d first beat at time %0d, second at %0d after %0d cycles", cycle(), first, LONG_STAMP, interval);
+    if (interval < (longint'(1) << 21) || interval >= (longint'(1) << 22))
+      error($sformatf("interval %0d outside 2^21 to 2^22", interval));
+
+    // wait in steps of whole periods, which wakes the bench once instead of in every cycle
+    while (cycle() - offset < LONG_STAMP - 2) begin
+      longint remaining;
+      remaining = LONG_STAMP - 2 - (cycle() - offset);
+      if (remaining > 500000)
+        remaining = 500000;
+      if (remaining > 4) begin
+        #(real'(remaining - 2) * u_clock.core_period);
+        $display("%0d time %0d", cycle(), cycle() - offset);
+      end else begin
+        @(negedge clk_core);
+      end
+    end
+    u_pdu.send(beat(1'b0, 1'b0, 29'h4C0), 0);
+    u_pdu.wait_idle();
+    @(negedge clk_core);
+    if (last_beat_cycle - offset != LONG_STAMP)
+      error($sformatf("second beat stamped %0d, wanted %0d", last_beat_cycle - offset, LONG_STAMP));
+    cycles(100);
+
+    // J is the deviation over 128, below the limit of 0x7FFF
+    expected = int'(interval / 128);
+    read(JITTER + 14'd7, data);
+    $display("%0d jitter %08h after an interval of %0d cycles, J %0d", cycle(), data, interval, expected);
+    if (data != {16'(expected), 16'(expected)})
+      error($sformatf("jitter %08h, expected J %0d as minimum and maximum", data, expected));
+    read_expect(COUNTS + 14'd7, 32'h0000_0001, '1);
+  endtask
+
   // watchdog
   initial begin
     real limit_us;
@@ -1925,6 +2238,10 @@ module mta_tb;
     limit_us = 1200.0;
     if ($value$plusargs("test=%s", name) && name == "can_channels")
       limit_us = 5000.0;
+    if (name == "channel_enable")
+      limit_us = 3000.0;
+    if (name == "long_interval")
+      limit_us = 30000.0;
     void'($value$plusargs("limit_us=%f", limit_us));
     #(limit_us * 1000.0);
     error($sformatf("watchdog: run %s did not end within %0.0f us", test, limit_us));
@@ -1953,6 +2270,9 @@ module mta_tb;
       "can_formats": run_can_formats();
       "can_channels": run_can_channels();
       "hard_sync": run_hard_sync();
+      "reset_ports": run_reset_ports();
+      "channel_enable": run_channel_enable();
+      "long_interval": run_long_interval();
       default: error($sformatf("unknown test %s", test));
     endcase
     finish();
