@@ -87,14 +87,22 @@ $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.inputs
 	$(call openroad,flow/cts.tcl,$(BUILD_DIR)/cts.log)
 	@grep -E "corner worst|^tns|hold buffers|later than" $(BUILD_DIR)/cts.log
 
+$(BUILD_DIR)/balanced.inputs: FORCE
+	@$(STAMP) $@ $(BUILD_DIR)/cts.odb flow/clock_balance.tcl flow/eco_clock.tcl $(SETTINGS) $(CONSTRAINTS)
+
 $(BUILD_DIR)/global.inputs: FORCE
-	@$(STAMP) $@ $(BUILD_DIR)/cts.odb flow/global_route.tcl flow/sram_diodes.tcl $(SETTINGS) $(CONSTRAINTS)
+	@$(STAMP) $@ $(BUILD_DIR)/balanced.odb flow/global_route.tcl flow/sram_diodes.tcl $(SETTINGS) $(CONSTRAINTS)
 
 $(BUILD_DIR)/routed.inputs: FORCE
 	@$(STAMP) $@ $(BUILD_DIR)/global.odb flow/detail_route.tcl flow/sram_diodes.tcl $(SETTINGS) $(CONSTRAINTS)
 
-$(BUILD_DIR)/global.inputs: $(BUILD_DIR)/cts.odb
+$(BUILD_DIR)/balanced.inputs: $(BUILD_DIR)/cts.odb
+$(BUILD_DIR)/global.inputs: $(BUILD_DIR)/balanced.odb
 $(BUILD_DIR)/routed.inputs: $(BUILD_DIR)/global.odb
+
+$(BUILD_DIR)/balanced.odb: $(BUILD_DIR)/balanced.inputs
+	$(call openroad,flow/clock_balance.tcl,$(BUILD_DIR)/clock_balance.log)
+	@grep -E "port registers|clock balance" $(BUILD_DIR)/clock_balance.log
 
 $(BUILD_DIR)/global.odb: $(BUILD_DIR)/global.inputs
 	$(call openroad,flow/global_route.tcl,$(BUILD_DIR)/global_route.log)
@@ -349,7 +357,7 @@ topmetal2-selftest:
 B_DIR := $(BUILD_DIR)/b
 B_SDC := constraints/stepping_b.sdc
 
-.PHONY: eco-b views-b signoff-b eco-changes eco-changes-selftest
+.PHONY: eco-b views-b signoff-b eco-changes eco-changes-selftest clock-wiring clock-wiring-selftest
 
 eco-b: $(B_DIR)/final.gds
 
@@ -415,6 +423,7 @@ signoff-b: views-b power-sources
 		> $(CHECK_DIR)/b/strict_antenna.log 2>&1 & antenna=$$!; \
 	signoff run signoff/mta_b.toml -D flow=$(BUILD_DIR) -j $(SIGNOFF_JOBS) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory eco-changes || failed="$$failed eco-changes"; \
+	$(MAKE) --no-print-directory clock-wiring || failed="$$failed clock-wiring"; \
 	$(MAKE) --no-print-directory hold-share HOLD_DB=$(B_DIR)/final.odb || failed="$$failed hold-share"; \
 	$(MAKE) --no-print-directory scan-flush SCAN_DB=$(B_DIR)/final.odb CHECK_DIR=$(CHECK_DIR)/b || failed="$$failed scan-flush"; \
 	$(MAKE) --no-print-directory reset-x CHECK_DIR=$(CHECK_DIR)/b || failed="$$failed reset-x"; \
@@ -432,6 +441,16 @@ eco-changes:
 
 eco-changes-selftest: $(BUILD_DIR)/final.odb
 	THREADS=$(CHECK_THREADS) scripts/eco_changes_selftest.sh $(BUILD_DIR)/final.odb $(CHECK_DIR)/selftest/eco_changes
+
+# Every clock net of stepping B with stepping A's pins and wiring
+clock-wiring:
+	STEPPING_A_DB=$(BUILD_DIR)/final.odb STEPPING_B_DB=$(B_DIR)/final.odb \
+		openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/clock_wiring.tcl > $(CHECK_DIR)/b/clock_wiring.log 2>&1 \
+		|| { grep -E "^(clock net|  [AB]:|CLOCK WIRING)" $(CHECK_DIR)/b/clock_wiring.log; exit 1; }
+	@tail -1 $(CHECK_DIR)/b/clock_wiring.log
+
+clock-wiring-selftest: $(BUILD_DIR)/final.odb
+	THREADS=$(CHECK_THREADS) scripts/clock_wiring_selftest.sh $(BUILD_DIR)/final.odb $(CHECK_DIR)/selftest/clock_wiring
 
 # Stepping B preview on stepping A's final database, for the run records
 # Pins over 0.8 ns at the slow corner and hold endpoints that 60 ps of uncertainty breaks at the fast corner.

@@ -7,6 +7,8 @@ set ::env(CORNERS) {slow typ fast}
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/eco_report.tcl
 source $::env(FLOW_DIR)/sram_diodes.tcl
+source $::env(FLOW_DIR)/eco_clock.tcl
+source $::env(FLOW_DIR)/clock_hold.tcl
 set ::clock_tree_built 1
 set started [clock seconds]
 
@@ -310,10 +312,43 @@ proc repair_round {round} {
   if {$keep_flops} { restore_flops }
 }
 
+# Check the clock pin slew at the typical corner
+# Every input pin on a clock net counts: buffers, gates, registers and SRAM clock pins.
+proc check_clock_pin_slew {label} {
+  global clock_pin_slew_limit
+  set scenes [sta::find_scenes_matching typ]
+  if {![llength $scenes]} { error "the clock pin slew check needs the typical corner" }
+  sta::worst_slack_cmd max
+  set worst 0.0
+  set worst_pin ""
+  set over 0
+  set checked 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set pin [clock_sta_pin $iterm]
+      if {$pin eq "NULL"} continue
+      set slew [clock_pin_slew $pin $scenes]
+      incr checked
+      if {$slew > $clock_pin_slew_limit} { incr over }
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+      }
+    }
+  }
+  if {!$checked} { error "no clock pin found for the slew check" }
+  puts [format "eco: %s: clock pin slew at typical worst %.1f ps at %s, %d of %d pins over %.0f ps" \
+    $label [expr {$worst * 1e12}] $worst_pin $over $checked [expr {$clock_pin_slew_limit * 1e3}]]
+  if {$over} { error "$over clock pins over [expr {$clock_pin_slew_limit * 1e3}] ps at typical $label" }
+}
+
 # Legalize and route the changed nets
 # Cells that kept their master stay locked in legalization, so only new and resized cells move.
 proc route_changes {round masters_before signatures_before} {
   global block build output_stage filler_cells antenna_iterations antenna_diode antenna_ratio_margin route_end_iteration
+  global clock_repair
 
   # Give SRAM inputs whose nets the round split or moved their diodes (see sram_diodes.tcl)
   puts "eco: round $round: [place_sram_diodes eco_sram_diode] diodes added at SRAM inputs"
@@ -327,6 +362,14 @@ proc route_changes {round masters_before signatures_before} {
   }
   detailed_placement
   foreach inst $locked { $inst setPlacementStatus PLACED }
+  if {!$clock_repair} {
+    set changed_insts [lmap inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} continue
+      set inst
+    }]
+    move_blocked_cells $changed_insts
+  }
   check_placement -verbose
 
   # Take the wires off nets whose pins changed, moved or changed size
@@ -344,9 +387,13 @@ proc route_changes {round masters_before signatures_before} {
   eco_elapsed "round $round legalization and global routing"
 
   # Fill, then route in detail
+  # Where the stage leaves the clock tree alone, the clock wires are held until the antennas are repaired. Run
+  # 28's stepping B rerouted parts of 42 clock nets around its new cells, and one leaf's clock pin slew rose from
+  # 131.8 to 147.2 ps, in a tree whose latency and skew were signed off on stepping A.
   filler_placement $filler_cells
   check_placement -verbose
   global_connect
+  if {!$clock_repair} { hold_clock_wires }
   set route_arguments [list -output_drc $build/${output_stage}_drc.rpt -droute_end_iter $route_end_iteration -verbose 1]
   detailed_route {*}$route_arguments
   eco_elapsed "round $round detailed routing"
@@ -362,6 +409,7 @@ proc route_changes {round masters_before signatures_before} {
     detailed_route {*}$route_arguments
     incr antenna_round
   }
+  if {!$clock_repair} { release_clock_wires }
   puts "eco: round $round: antenna rounds $antenna_round"
   puts "eco: round $round: detailed route violations [detailed_route_num_drvs]"
   puts "eco: round $round: antenna nets left [check_antennas -report_file $build/${output_stage}_antennas.rpt]"
@@ -382,98 +430,11 @@ proc round_state {} {
   return [list $round_masters $round_signatures]
 }
 
-# Find the latest clock arrival at a pin over the corners in the session
-proc pin_arrival {name} {
-  set vertex [lindex [[sta::find_pin $name] vertices] 0]
-  set latest ""
-  set paths [$vertex path_iterator rise max]
-  while {[$paths has_next]} {
-    set time [[$paths next] arrival]
-    if {$latest eq "" || $time > $latest} { set latest $time }
-  }
-  $paths finish
-  if {$latest eq ""} { error "no clock arrives at $name" }
-  return $latest
-}
-
-# Clock each SRAM ahead of the registers that take its read data
-# A pin that the extracted tree clocks later than its earliest read register moves to a clock net within
-# reach that arrives ahead of that register, so that the read keeps the margin that the tree was built for.
-# The net must hang from the same clock port with no clock gate above it, as the SRAM's own net does.
-proc lead_sram_clocks {lead reach} {
-  global block dbu sram_clock_pin_names
-  sta::worst_slack_cmd max
-  set candidates {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    if {[lindex [clock_net_root $net] 1] ne ""} continue
-    set driver ""
-    set sinks 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver $iterm } else { incr sinks }
-    }
-    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
-    if {$sinks >= 8} continue
-    set box [[$driver getInst] getBBox]
-    set time [pin_arrival "[string map {\\ ""} [[$driver getInst] getName]]/X"]
-    lappend candidates [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $time]
-  }
-  set moved 0
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach pin_name $sram_clock_pin_names {
-      set clock_pin [$inst findITerm $pin_name]
-      if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
-      set port [string index $pin_name 0]
-      set readers {}
-      foreach iterm [$inst getITerms] {
-        if {![string match ${port}_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
-        foreach sink [[$iterm getNet] getITerms] {
-          set register [$sink getInst]
-          if {[$register findITerm CLK] ne "NULL" && ![[$register getMaster] isBlock]} { lappend readers $register }
-        }
-      }
-      if {![llength $readers]} continue
-      set name "[string map {\\ ""} [$inst getName]]/$pin_name"
-      set sram_time [pin_arrival $name]
-      set earliest [tcl::mathfunc::min {*}[lmap register [lsort -unique $readers] {
-        pin_arrival "[string map {\\ ""} [$register getName]]/CLK" }]]
-      set target [expr {$earliest - $lead * 1e-9}]
-      if {$sram_time <= $target} continue
-      set root [clock_net_root [$clock_pin getNet]]
-      if {[lindex $root 1] ne "" || [lindex $root 0] eq ""} { error "$name is not on an ungated clock net" }
-      set box [$clock_pin getBBox]
-      set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-      set best ""
-      foreach candidate $candidates {
-        lassign $candidate net x y time
-        if {abs($x - $pin_x) + abs($y - $pin_y) > $reach * $dbu} continue
-        if {$time > $target || $net eq [$clock_pin getNet]} continue
-        if {[clock_net_root $net] ne $root} continue
-        if {$best eq "" || $time > [lindex $best 3]} { set best $candidate }
-      }
-      if {$best eq ""} {
-        puts [format "eco: %s at %.3f ns, read registers from %.3f ns, no clock net in reach" $name \
-          [expr {$sram_time * 1e9}] [expr {$earliest * 1e9}]]
-        continue
-      }
-      $clock_pin disconnect
-      $clock_pin connect [lindex $best 0]
-      puts [format "eco: %s from %.3f ns to the net of %s at %.3f ns, read registers from %.3f ns" $name \
-        [expr {$sram_time * 1e9}] [[lindex $best 0] getName] [expr {[lindex $best 3] * 1e9}] [expr {$earliest * 1e9}]]
-      incr moved
-    }
-  }
-  return $moved
-}
-
 # Round 1: clock leaves, sizes, setup and hold on the routed database's parasitics
 lassign [round_state] round_masters round_signatures
 remove_fillers
 global_route -start_incremental
 if {$clock_repair} {
-  source $::env(FLOW_DIR)/eco_clock.tcl
   puts "eco: SRAM clock pins moved: [lead_sram_clocks 0.1 300]"
   puts "eco: clock nets split: [split_slow_leaves 0.135]"
   puts "eco: port registers moved: [balance_port_registers clk_core 0.35 120]"
@@ -484,6 +445,7 @@ route_changes 1 $round_masters $round_signatures
 save_stage ${output_stage}_round_1
 extract_corners ${output_stage}_round_1
 eco_report "after round 1" $build/${output_stage}_round_1
+if {!$clock_repair} { check_clock_pin_slew "after round 1" }
 
 # Rounds 2 to 4: sizes, setup and hold again on the new routes' parasitics
 # The new cells of a round were sized without their wires. A further round runs only while setup or hold fails
@@ -502,6 +464,7 @@ for {set round 2} {$round <= $last_round} {incr round} {
   if {$round == $last_round} break
   save_stage ${output_stage}_round_$round
   extract_corners ${output_stage}_round_$round
+  if {!$clock_repair} { check_clock_pin_slew "after round $round" }
   set setup_slack [get_property [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0] slack]
   set hold_slack [get_property [lindex [find_timing_paths -path_delay min -sort_by_slack -group_path_count 1] 0] slack]
   set violators 0
@@ -524,6 +487,7 @@ report_design_area
 save_stage $output_stage
 extract_corners $output_stage
 eco_report "after repair" $build/${output_stage}_after
+check_clock_pin_slew "after repair"
 foreach corner {slow typ fast} {
   transition_distribution $corner $transition_limit $working_transition $build/${output_stage}_after_headroom_$corner.rpt
 }

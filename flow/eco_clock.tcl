@@ -537,3 +537,103 @@ proc advance_late_launches {reach margin repair_room} {
   }
   return $moved
 }
+
+# Find the latest clock arrival at a pin over the corners in the session
+proc pin_arrival {name} {
+  set vertex [lindex [[sta::find_pin $name] vertices] 0]
+  set latest ""
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set time [[$paths next] arrival]
+    if {$latest eq "" || $time > $latest} { set latest $time }
+  }
+  $paths finish
+  if {$latest eq ""} { error "no clock arrives at $name" }
+  return $latest
+}
+
+# Clock each SRAM ahead of the registers that take its read data
+# A pin that the extracted tree clocks later than its earliest read register moves to a clock net within
+# reach that arrives ahead of that register, so that the read keeps the margin that the tree was built for.
+# The net must hang from the same clock port with no clock gate above it, as the SRAM's own net does.
+proc lead_sram_clocks {lead reach} {
+  global block dbu sram_clock_pin_names
+  sta::worst_slack_cmd max
+  set candidates {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    if {[lindex [clock_net_root $net] 1] ne ""} continue
+    set driver ""
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm } else { incr sinks }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+    if {$sinks >= 8} continue
+    set box [[$driver getInst] getBBox]
+    set time [pin_arrival "[string map {\\ ""} [[$driver getInst] getName]]/X"]
+    lappend candidates [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $time]
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin_name $sram_clock_pin_names {
+      set clock_pin [$inst findITerm $pin_name]
+      if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+      set port [string index $pin_name 0]
+      set readers {}
+      foreach iterm [$inst getITerms] {
+        if {![string match ${port}_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        foreach sink [[$iterm getNet] getITerms] {
+          set register [$sink getInst]
+          if {[$register findITerm CLK] ne "NULL" && ![[$register getMaster] isBlock]} { lappend readers $register }
+        }
+      }
+      if {![llength $readers]} continue
+      set name "[string map {\\ ""} [$inst getName]]/$pin_name"
+      set sram_time [pin_arrival $name]
+      set earliest [tcl::mathfunc::min {*}[lmap register [lsort -unique $readers] {
+        pin_arrival "[string map {\\ ""} [$register getName]]/CLK" }]]
+      set target [expr {$earliest - $lead * 1e-9}]
+      if {$sram_time <= $target} continue
+      set root [clock_net_root [$clock_pin getNet]]
+      if {[lindex $root 1] ne "" || [lindex $root 0] eq ""} { error "$name is not on an ungated clock net" }
+      set box [$clock_pin getBBox]
+      set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set best ""
+      foreach candidate $candidates {
+        lassign $candidate net x y time
+        if {abs($x - $pin_x) + abs($y - $pin_y) > $reach * $dbu} continue
+        if {$time > $target || $net eq [$clock_pin getNet]} continue
+        if {[clock_net_root $net] ne $root} continue
+        if {$best eq "" || $time > [lindex $best 3]} { set best $candidate }
+      }
+      if {$best eq ""} {
+        puts [format "eco: %s at %.3f ns, read registers from %.3f ns, no clock net in reach" $name \
+          [expr {$sram_time * 1e9}] [expr {$earliest * 1e9}]]
+        continue
+      }
+      $clock_pin disconnect
+      $clock_pin connect [lindex $best 0]
+      puts [format "eco: %s from %.3f ns to the net of %s at %.3f ns, read registers from %.3f ns" $name \
+        [expr {$sram_time * 1e9}] [[lindex $best 0] getName] [expr {[lindex $best 3] * 1e9}] [expr {$earliest * 1e9}]]
+      incr moved
+    }
+  }
+  return $moved
+}
+
+# Report the port registers' offset from the mean arrival
+proc report_clock_offsets {clock limit} {
+  set names [clock_port_registers]
+  lassign [::clock_arrival::measure $clock] clock_name pins means
+  set arrivals {}
+  dict for {pin times} $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || ![dict exists $names [[$iterm getInst] getName]]} continue
+    lappend arrivals $times
+  }
+  puts "$clock_name port registers [llength $arrivals], offset from the mean arrival\
+    [clock_offset_report $arrivals $means $limit]"
+}

@@ -1,7 +1,7 @@
 # Global routing of mta
 source $::env(FLOW_DIR)/setup.tcl
 set ::clock_tree_built 1
-load_stage cts
+load_stage balanced
 source $::env(FLOW_DIR)/sram_diodes.tcl
 set block [ord::get_db_block]
 

@@ -45,12 +45,15 @@ foreach {corner cells macros} $corner_files {
 }
 
 # Set wire parasitics and routing layers
-proc set_layers {} {
-  global platform_dir signal_layers
+proc set_wire_values {} {
+  global platform_dir layer_capacitance via_resistance
   source $platform_dir/setRC.tcl
-  global layer_capacitance via_resistance
   foreach {layer capacitance} $layer_capacitance { set_layer_rc -layer $layer -capacitance $capacitance }
   foreach via {Via1 Via2 Via3 Via4} { set_layer_rc -via $via -resistance $via_resistance }
+}
+proc set_layers {} {
+  global signal_layers
+  set_wire_values
   set_routing_layers -signal $signal_layers
   set_global_routing_layer_adjustment $signal_layers 0.3
 }

@@ -262,3 +262,21 @@ the 1.788 mm2 of macros.
      - 0
      - clean
      - 1.197 after the clock trees
+   * - `29 <29-clock-wire-fit.rst>`_
+     - 0f07b1c, run 28's databases
+     - Clock wire estimate against extraction: the trunk's detours around the SRAM rows and the routed wires' low resistance move the port registers from 0.283 to 0.555 ns; fitted clock wire and layer values
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - as run 28
+   * - `30 <30-mutant-survivors.rst>`_
+     - 0f07b1c
+     - Tests for the five surviving mutants: runs ``reset_ports`` and ``channel_enable`` (extra bench) and ``long_interval`` (by hand), formal checks in ``tests/proofs``; 25 of 30 caught, survivor 8 caught only by the 38.7 s run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - as run 28

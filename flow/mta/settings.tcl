@@ -128,6 +128,9 @@ set route_slew_margin 20
 # extraction or routing crosses the limit. The repair works to the limit less this margin.
 set eco_transition_margin 0.03
 
+# Clock pin slew at the typical corner, which the repair stage holds after each round
+set clock_pin_slew_limit 0.150
+
 # Wire parasitics for placement and global routing
 # A fit of run 08's extracted nets against their global routes found Metal5 at twice the platform's capacitance
 # (1.84e-4 against 0.86e-4 pF/um, nominal) and 20 ohm in each signal via against the platform's 2 ohm, so long
@@ -135,6 +138,30 @@ set eco_transition_margin 0.03
 # for the slow corner (1.55e-4 times 1.12); the other layers keep the platform's values.
 set layer_capacitance {Metal5 1.74e-4}
 set via_resistance 0.02
+
+# Clock wires on the global routes, by corner: layer, resistance in kohm/um, capacitance in pF/um
+# Fitted by least squares to the 3,155 extracted clk_core nets of run 28 (scripts/clock_wire_fit.py): 0.44 ohm/um on
+# every layer, against the platform's 0.63 to 2.54, and 20 ohm a via. Capacitance fits each net within 22% rms.
+set clock_layer_rc {
+  slow Metal2 4.3413e-04 1.4298e-04
+  slow Metal3 4.3907e-04 1.9366e-04
+  slow Metal4 4.3592e-04 1.6931e-04
+  slow Metal5 4.4025e-04 2.0750e-04
+  typ  Metal2 4.3413e-04 1.2766e-04
+  typ  Metal3 4.3907e-04 1.7291e-04
+  typ  Metal4 4.3592e-04 1.5117e-04
+  typ  Metal5 4.4025e-04 1.8527e-04
+  fast Metal2 4.3413e-04 1.1234e-04
+  fast Metal3 4.3907e-04 1.5217e-04
+  fast Metal4 4.3592e-04 1.3303e-04
+  fast Metal5 4.4025e-04 1.6304e-04
+}
+
+# Clock balance on the global routes
+# Port registers are moved to within this offset of the mean, which leaves room for the 42 ps by which the
+# global routes with the fitted values read run 28's port registers closer to the mean than extraction did.
+set route_port_offset 0.30
+set route_port_reach 120
 
 # Routing
 # Metal2 and Metal3 keep more of their tracks free in global routing, so that detailed routing has room at the pins.
