@@ -114,9 +114,48 @@ each parent buffer sits on the path between its two children where both
 branches reach their registers at the same time, by a delay model (a base, a
 delay per millimetre and a delay per repeater) fitted to the trunk's own
 branches. Three rounds are laid and the one with the least spread between the
-taps is kept. A gate, a port register or an SRAM clock pin that is still late
-then joins its tree one buffer higher, and the taps and the trunk are balanced
-once more on every register below each tap.
+taps is kept. The kept round is laid again from its own fit, tap delays and
+placement, so it comes back exactly (in run 28, laid again from its fit alone,
+it read 0.602 ns of spread against 0.448 ns). A gate, a port register or an
+SRAM clock pin that is still late then joins its tree one buffer higher, and
+the taps and the trunk are balanced once more on every register below each
+tap.
+
+The delay model is fitted to the placement's estimate, which the taps' delays
+come from too. Run 29 fitted it to run 28's extraction instead: 0.068 ns per
+millimetre and 0.142 ns per repeater on the branches routed within 1.3 times
+their planned length (within 6 ps), against 0.114 ns per millimetre from the
+estimate, which puts the routed clock wires' resistance at 2.5 ohm/um against
+0.44. A tree laid with that model (run 31, trial v3a) left one port register
+0.61 ns from the mean on the global routes, which the clock balance below could
+not move, so the flow keeps the estimate's own fit.
+
+The tree builder adds dummy loads, cells with an input on a clock net and no
+output, so that sibling branches of its local trees drive the same load. Run
+28 had 787 of them, 648 on leaf nets (``sg13g2_inv_1`` to ``_8`` and
+``sg13g2_buf_2`` and ``_8``) and 139 on inner nets of the local trees
+(``sg13g2_inv_1`` and ``sg13g2_buf_2``), with 0.85 mW of the clock group. They
+stay, because without them (``-dont_use_dummy_load``, run 31, trials v1b, v1c
+and v3b) the stage stopped in its second tap tuning on a missing object, which
+was not traced further.
+
+The clock-tree stage judges wires by the placement, which cannot see where a
+route goes round a macro. No vertical layer crosses an SRAM, so a trunk
+branch that crosses a row of them is routed around it, and in run 28 four such
+branches came out three to four times their planned length. Together with the
+low resistance of the routed clock wires this moved the port registers from
+0.283 ns off the mean at the clock-tree stage to 0.555 ns on the extracted
+routes, 84 of the 89 over 0.35 ns early (run 29). A clock balance stage
+therefore follows the tree (``flow/clock_balance.tcl``). It routes the design
+globally with clock wire values fitted to run 28's extraction (0.44 ohm/um on
+every layer, 20 ohm a via, and a capacitance per layer and corner, which the
+settings list), on which the port registers read within 0.042 ns of the
+extraction. It then moves SRAM clock pins that arrive after their read
+registers, splits leaves whose register clock pins see more than 135 ps at the
+typical corner, and moves each port register that lies more than 0.3 ns from
+the mean to a clock net within 120 um that brings it nearest the mean, with a
+new global route after each pass. The routes are then dropped, and the
+global-route stage routes the design again.
 
 .. list-table::
    :header-rows: 1
@@ -411,7 +450,20 @@ corner, how many pins lie within 10, 20, 30, 50 and 100 ps of the limit
 itself, and the five worst.
 
 Stepping B runs the same stage with its own constraints, keeps every flop's
-size and leaves the clock tree as stepping A built it.
+size and leaves the clock tree as stepping A built it, its wires included. The
+detailed router rips up and reroutes any net next to a change, clock nets too,
+whatever their wire type: in run 28 it moved parts of 42 of stepping A's 3,202
+clock nets, and one leaf's clock pin slew rose from 131.8 to 147.2 ps at the
+typical corner because a jog ran beside its own wire. While stepping B routes,
+every clock net is therefore held (``flow/clock_hold.tcl``): its wire and
+global-route guides are set aside, the net is marked special so that the
+router leaves it alone, and a routing blockage on each of its shapes keeps the
+new wires at spacing from it. After each routing pass the blockages go and the
+wires and guides come back unchanged. After every round stepping B's stage
+also checks the clock pin slew at the typical corner against 150 ps at every
+input pin of a clock net, and stops where one is over. ``make clock-wiring``
+then compares every clock net of stepping B with stepping A, pin by pin and
+shape by shape, and fails on any difference.
 
 Antennas at the SRAM inputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

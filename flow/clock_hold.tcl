@@ -1,7 +1,7 @@
 # Clock wires held through detailed routing
 
-# The detailed router rips up and reroutes any net near a change, clock nets too, and marking their wires
-# FIXED or the nets dont_touch does not stop it. A held net's wire and guides are set aside and its instance
+# The detailed router rips up and reroutes any net near a change, clock nets too: run 28's stepping B moved
+# parts of 42 clock nets around its new cells. A held net's wire and guides are set aside and its instance
 # pins taken off it, so the router has nothing of it to route, and blockages on its shapes keep other nets at
 # spacing from them. Afterwards the pins, wire and guides are put back unchanged.
 # Marking the held nets special instead crashed the router as it wrote their pins' access points (signal 11 in

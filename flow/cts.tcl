@@ -865,17 +865,30 @@ proc remove_trunk {} {
 }
 
 # Lay the trunk again from the taps' measured delays
-# Given a fit, the round lays the trunk from it and not from the present branches.
-proc rebalance_trunk {gated label {fit {}}} {
+# Given the fit, the delays and the placement of an earlier round, the round lays that round's trunk again. The
+# placement is put back first, because legalizing each round's buffers moved other cells, and the trunk laid
+# again from the kept round's fit alone read 0.602 ns of spread against the round's 0.448 ns (run 28).
+proc rebalance_trunk {gated label {fit {}} {delays {}} {placement {}}} {
   global block clock_net port_x port_y trunk_nets wire_base wire_per_um repeater_delay
-  set delays [tap_delays $gated]
+  if {![llength $delays]} { set delays [tap_delays $gated] }
   if {[llength $fit]} {
     lassign $fit wire_base wire_per_um repeater_delay
   } else {
     fit_branches
   }
-  set used [list $wire_base $wire_per_um $repeater_delay]
   remove_trunk
+  if {[llength $placement]} {
+    foreach {inst x y orient} $placement {
+      $inst setOrient $orient
+      $inst setLocation $x $y
+    }
+  } else {
+    foreach inst [$block getInsts] {
+      if {[$inst isFixed]} continue
+      lappend placement $inst {*}[$inst getLocation] [$inst getOrient]
+    }
+  }
+  set used [list [list $wire_base $wire_per_um $repeater_delay] $delays $placement]
   lassign [build_trunk [tap_nodes $delays]] root_x root_y root_input root_delay left_over
   drive_along $clock_net $port_x $port_y $root_x $root_y $root_input
   global_connect
@@ -948,10 +961,12 @@ tune_taps 0
 # The round with the least spread is laid again at the end.
 set best ""
 foreach round {1 2 3} {
-  lassign [rebalance_trunk 0 "trunk balanced by arrival, round $round"] spread fit
-  if {$best eq "" || $spread < [lindex $best 0]} { set best [list $spread $fit $round] }
+  lassign [rebalance_trunk 0 "trunk balanced by arrival, round $round"] spread used
+  if {$best eq "" || $spread < [lindex $best 0]} { set best [list $spread $used $round] }
 }
-if {[lindex $best 2] != 3} { rebalance_trunk 0 "trunk laid again as in round [lindex $best 2]" [lindex $best 1] }
+if {[lindex $best 2] != 3} {
+  rebalance_trunk 0 "trunk laid again as in round [lindex $best 2]" {*}[lindex $best 1]
+}
 puts "trunk buffers after balancing: $trunk_count"
 
 set free_registers [tree_registers $clock_net]

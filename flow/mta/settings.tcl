@@ -160,8 +160,10 @@ set clock_layer_rc {
 # Clock balance on the global routes
 # Port registers are moved to within this offset of the mean, which leaves room for the 42 ps by which the
 # global routes with the fitted values read run 28's port registers closer to the mean than extraction did.
+# A register joins a clock net whose driver stands within the reach, or a new buffer fed from within twice
+# the reach. At 120 um, as after routing, one register of run 31's trial v4 found neither and stayed 0.457 ns off.
 set route_port_offset 0.30
-set route_port_reach 120
+set route_port_reach 200
 
 # Routing
 # Metal2 and Metal3 keep more of their tracks free in global routing, so that detailed routing has room at the pins.

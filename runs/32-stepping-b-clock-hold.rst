@@ -1,0 +1,103 @@
+Run 32: stepping B keeps stepping A's clock wiring
+==================================================
+
+Stepping B must keep stepping A's clock tree, and in release 1.3 it kept the
+tree's cells but not its wires. Run 32 traces what moved, holds every clock
+wire through stepping B's routing, and adds an own check that compares each
+clock net of the two steppings. All trials ran stepping B's repair stage on
+run 28's stepping A final database at four threads.
+
+What moved in run 28
+--------------------
+
+``clknet_2_2__leaf_g_can[3].u_can_rx.data_clk`` read 94.6 fF in stepping A's
+typical extraction and 109.0 fF in stepping B's, and the clock pin slew at
+``g_can[3].u_can_rx.data_timing[1]`` rose from 131.8 to 147.2 ps. The router
+had moved two pieces of its wire around stepping B's new cells:
+
+::
+
+   only in A:  Metal2 ( 655200 474600 ) ( * 493500 )     Metal3 ( 684960 470400 ) ( 690240 * )
+   only in B:  Metal2 ( 655680 474600 ) ( * 493500 )     Metal2 ( 655200 493500 ) ( 655680 * )
+               Metal3 ( 684960 477960 ) ( 690240 * )     Metal2 ( 690240 470400 ) ( * 477960 )
+
+Its ground capacitance hardly changed (40.2 against 41.2 fF). The coupling
+between parts of the net itself doubled (13.8 against 27.7 fF), since the
+moved Metal2 leg and its new jog run beside the net's own wires. The router
+rips up and reroutes any wire next to a change, and a clock net is no
+exception: ``make clock-wiring`` on run 28's two final databases fails with
+``CLOCK WIRING FAIL: 42 of 3202 clock nets differ between the steppings``
+(``scripts/clock_wiring.tcl``, which compares pins and every wire shape).
+
+Holding the clock wires
+-----------------------
+
+The tries, each on a copy of run 28's stepping A with the wires of 600 data nets
+near six of the moved clock nets taken off and routed again, or on the whole
+stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Held how
+     - Result
+   * - x1
+     - Clock nets special, wires set aside, a routing blockage on every
+       shape (166,077)
+     - The router crashed as it wrote the pins' access points (signal 11 in
+       ``dbITerm::setAccessPoint``)
+   * - x2
+     - As x1, with pin access run first on the whole design and the routing
+       told to skip it
+     - 0 violations, no clock net changed, 598 s
+   * - x3
+     - Wires set aside, every pin taken off the clock nets, the clock ports
+       too
+     - The router crashed reading the ports
+       (``TopLayerBTermHandler::processBTermsAboveTopLayer``)
+   * - x4
+     - As x3 but the ports stay on their nets
+     - 0 violations, no clock net changed, 430 s
+   * - b1
+     - x2 on the whole stage
+     - 20 violations left in round 1 at iteration 5, each heavy iteration 6
+       minutes; stopped
+   * - b2
+     - x4 on the whole stage
+     - 25 violations left (20 shorts, 5 spacing, all Metal2); stopped
+   * - b3
+     - b2, and cells whose pins lie under clock wires moved up to 6 sites
+     - 10 cells found, 1 left, 2 violations left; stopped
+   * - b4
+     - b3 with moves up to 12 sites and to the next rows
+     - 10 found, none left, round 1 routed with 0 violations; the antenna
+       round that followed found only 484 of 3,202 clock nets with a wire;
+       stopped
+   * - b5
+     - b4, held until the antenna repair ends, and each wire checked whole
+       when it is put back
+     - round 1 routed clean and held every wire; the stage then stopped at
+       its own clock pin slew check, which counted gate and buffer inputs
+   * - b6
+     - b5 with the slew check on register and SRAM clock pins only
+     - see below
+
+Every short of b2 lay between a via's Metal2 pad at a pin and a held clock
+wire, at cells that the repair had resized or added (``place24433``, an
+``sg13g2_buf_1`` made ``_2``, the delay cell ``hold32172``, and so on):
+their new pins lay under clock wires on every Metal2 track over them. The
+stage now moves such a cell along its row, a site further each pass, then to
+the rows next to it, with every other cell locked
+(``move_blocked_cells`` in ``flow/clock_hold.tcl``). Why b4's clock nets lost
+their wires between the first routing and the antenna round was not found. A
+reproduction outside the stage (hold, release, antenna check and repair,
+incremental global route) kept all 3,202, so the stage now holds the wires
+until its antenna repair ends, and stops if any wire does not come back with
+every shape.
+
+The stage's clock pin slew check first counted every input on a clock net.
+On run 28's stepping A, at the typical corner, clock gate inputs reach 377 ps
+(27 over 150 ps) and buffer inputs 342 ps, while the register clock pins reach
+131.8 ps, which is the figure that sign-off reads. The check now counts
+register and SRAM clock pins.

@@ -22,6 +22,28 @@ event banks at the southeast under the event pins.
 
 ## Status
 
+Since release 1.3 the flow has changed in three places, and no release has
+been built from it yet, so every figure in the tables below is still run 28's
+(release 1.3). The changes, and the trials that judged them, are:
+
+- A clock balance stage between the clock trees and global routing
+  (`flow/clock_balance.tcl`) routes the design globally with clock wire values
+  fitted to run 28's extraction (run 29), leads the SRAM clock pins, splits
+  slow leaves and moves port registers more than 0.3 ns from the mean. On run
+  28's tree it brought the port registers from 0.702 to 0.292 ns off the mean
+  on the global routes (run 31, trial v2d). The clock-tree stage now lays the
+  trunk's kept round again exactly, and on that tree the balance moved 6 port
+  registers instead of 90 (trials v4 and v4r).
+- Stepping B holds every clock wire of stepping A through its routing
+  (`flow/clock_hold.tcl`), and `make clock-wiring` in `make signoff-b`
+  compares each clock net of the two steppings, pins and every wire shape;
+  on run 28's databases it fails with 42 of 3,202 clock nets rerouted (run
+  32). Stepping B's repair stage checks the clock pin slew at the typical
+  corner after each round.
+- The testbench has three new runs and `tests/proofs/` a formal check for
+  each of the five surviving mutants (run 30). The mutant count stays at 25
+  of 30, and the pending row gives each survivor's reason.
+
 Release 1.3 is built at commit 85df47c (RTL frozen at 0f07b1c) and recorded
 at the commit that holds this README. Run 28 is one `make signoff` in a fresh
 clone of 85df47c with an empty `build/`, an empty home and the locked limits
@@ -214,14 +236,15 @@ in `$PDK_ROOT`, and the `signoff` command, which is the project's sign-off.
 | `make ci` | The test command: `signoff run signoff/mta.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, and the self-tests of the floorplan, CI and strict antenna checks |
 | `make place` | Synthesis, floorplan, scan replacement, power grid, global placement and scan stitching into `build/flow` |
 | `make ci-flow` | `make place` plus the CI checks, the floorplan check and the layout picture |
-| `make cts`, `make route`, `make eco`, `make final` | Clock trees with timing repair, global and detailed routing, the repair stage on the routed database, and the final database, netlist, DEF, GDS, layout picture and unit map |
+| `make cts`, `make route`, `make eco`, `make final` | Clock trees with timing repair, the clock balance on global routes, global and detailed routing, the repair stage on the routed database, and the final database, netlist, DEF, GDS, layout picture and unit map |
 | `make power-sources` | Writes the IR feed points of `signoff/mta.power.toml` from the final database |
 | `make views` | Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
 | `make signoff` | Rebuilds both steppings to their GDS and views and writes the IR feed points, then runs, side by side, `signoff run signoff/mta.toml` with the project's own checks on stepping A (scan flush through every chain on the final netlist, reset from an unknown start, hold-buffer share, no TopMetal2 shape, strict antenna deck, the CAN gating lockstep check, the clock power breakdown) and the same for stepping B (`make signoff-b`) |
 | `make power-breakdown`, `make power-breakdown-b` | The clock group of the power report at the typical corner with the workload's activity, by tree level, by unit and by how the registers load, from a finished sign-off run of the same database; fails where it does not reproduce the sign-off command's clock and sequential totals within 0.1% (`flow/power_breakdown.tcl`, `scripts/power_breakdown.py`) |
 | `make can-gating-lockstep` | The CAN receivers with their clock gates beside the receivers before the gates (commit 1928f8b) in Verilator, 20 million cycles, every output and the signals between the submodules compared in each cycle; `make can-gating-lockstep-selftest` breaks one enable term in each of four copies and expects each to fail |
 | `make strict-antenna GDS=... ANTENNA_DB=...` | The stricter copy of the kit's antenna deck, derived at run time in `build/scripts`, on a final GDS: fails on a gate over 220 and lists those between 200 and 220 by instance and pin (`scripts/strict_antenna.sh`) |
-| `make eco-b`, `make views-b`, `make signoff-b` | Stepping B: the repair stage with `constraints/stepping_b.sdc` on stepping A's final database into `build/flow/b`, its views, and `signoff run signoff/mta_b.toml` with the own checks on its layout, including `make eco-changes` (no flop or SRAM moved, touched instances within 5%) |
+| `make eco-b`, `make views-b`, `make signoff-b` | Stepping B: the repair stage with `constraints/stepping_b.sdc` on stepping A's final database into `build/flow/b`, with stepping A's clock wires held, its views, and `signoff run signoff/mta_b.toml` with the own checks on its layout, including `make eco-changes` (no flop or SRAM moved, touched instances within 5%) and `make clock-wiring` (every clock net with stepping A's pins, wire segments and vias; `make clock-wiring-selftest` removes one wire and moves one pin and expects both to fail) |
+| `tests/proofs/run_proofs.sh` | The formal checks of the surviving mutants, each against its expected verdict (SBY) |
 | `make stepping-b-preview` | Pins over 0.8 ns and hold endpoints that 60 ps of uncertainty breaks, on stepping A's final database |
 | `make signoff-selftest` | Shows each of the project's own checks failing on a bad input (the strict antenna check on written reports: one gate over 220, a report without the cumulative rules, a cut-off report and a missing one) |
 | `make unit-cells` | Cell count of each unit |
@@ -242,40 +265,46 @@ inputs changes.
 
 - Release 1.3 is `SIGNOFF OPEN`, not `SIGNOFF PASS`: the mutant check
   catches 25 of 30 mutants over all modules against the bar of 26, so
-  `mta*:mutants:all` stands in `signoff/pending`. The new survivor 18 holds
-  one CAN receiver's tick gate open, which clocks its bit timing while the
-  channel is disabled; with that change the lockstep check saw the bit
-  timing's outputs to the decoder differ from cycle 13,024 and every port
-  equal over 20 million cycles. The bench, the model and the tests were locked
-  for this release, so no test was added. A first version of the gates inside
-  the bit timing and the frame decoder drew survivor `u_frame_decoder.ide`
-  never reset, which no test sees because the field is written before it is
-  read; that version was not kept, and the register is unchanged.
-- Stepping B's worst clock pin slew at the typical corner is 147.2 ps against
-  150 ps, 2.8 ps under, at the pin that reads 131.8 ps in stepping A
-  (`g_can[3].u_can_rx.data_timing[1]`). Its leaf net
-  (`clknet_2_2__leaf_g_can[3].u_can_rx.data_clk`, eight pins on an
-  `sg13g2_buf_4`) reads 109.0 fF in stepping B's typical extraction against
-  94.6 fF in stepping A's. Stepping B keeps the clock tree's cells, but its
-  repair stage routes again the nets of its new and resized cells, and the
-  router may move other wires beside them; which wire moved was not traced.
-  The stage checks transitions against the design-wide limit only, not the
-  150 ps clock pin figure.
-- The tree meets its targets on the placement's parasitics, not on the
-  extracted ones: in run 28 the port registers' offset grew from 0.283 ns at
-  the clock-tree stage to 0.539 ns on the routed database (88 over 0.35 ns),
-  and the repair stage moved 88 port registers, 4 SRAM clock pins and 7
-  launch registers (run 22: 115, 2 and 15), and sized up or split 25 leaf
-  nets. The tree is to be balanced again on the global routes, or its wire
-  model fitted to the extracted clock nets.
-- The kept round of the trunk balance is not reproduced when it is laid again
-  (0.602 ns of spread between the taps against 0.448 ns, run 24), and the tap
-  chains reach one delay only within 0.27 ns.
+  `mta*:mutants:all` stands in `signoff/pending`. Run 30 tried a new test for
+  each survivor. Survivor 3 is equal by structure and survivor 18 (a
+  receiver's tick gate held open) changes no port, both by k-induction in
+  `tests/proofs/`. Survivor 0 changes a port only after a reset pulse that
+  meets no clock edge, which the specification's reset length excludes.
+  Survivor 8 first differs at an interval of 3 x 2^20 cycles; the run
+  `long_interval` catches it but takes 38.7 s alone, against the 40 s that
+  all runs together may take, so it is not a sign-off run. Survivor 4 needs
+  2^34 cycles of the time base. The mutant check replaces a mutant only by its
+  own proof, so the project's proofs do not change its count. The new runs
+  `reset_ports` and `channel_enable` stand under `[[extra_bench]]`, because
+  design.json holds the 12 runs that the design check allows, and an extra
+  bench does not count at a release.
+- Stepping B's worst clock pin slew in release 1.3 is 147.2 ps against 150 ps
+  (131.8 ps in stepping A at the same pin), because its repair stage rerouted
+  parts of 42 clock nets (run 32). The flow now holds the clock wires in
+  stepping B and checks them with `make clock-wiring`; run 32's trial of the
+  whole stage on run 28's stepping A is recorded there, and the check has not
+  yet run in a `make signoff`.
+- The tree is balanced on the placement's parasitics, which miss the trunk's
+  detours around the SRAM rows (run 29). The clock balance stage on global
+  routes takes that up (run 31), but no tree built with it has yet been
+  routed in detail and extracted in a `make signoff`, so the target of 0.35 ns
+  before the repair stage after routing is not yet shown. A trunk model fitted
+  to the extraction (run 29) left one port register 0.61 ns off that the
+  balance could not move (run 31, trial v3a), so the flow keeps the model
+  fitted to the estimate. Laying the trunk's legs through columns free of
+  macros raised the mean insertion from 3.29 to 4.30 ns (trial v1c) and was
+  not kept.
+- The tree builder's 787 dummy loads (0.85 mW) stay: without them the
+  clock-tree stage stopped in its second tap tuning on a missing object
+  (run 31), which was not traced further. Clock gate and buffer inputs reach
+  377 and 342 ps at the typical corner in run 28's stepping A; sign-off's
+  clock pin figure counts register and SRAM clock pins only (131.8 ps).
+- The tap chains reach one delay only within 0.24 to 0.27 ns (runs 28 and
+  31).
 - Free-running registers that load in under 5% of the workload's cycles and
   that no gate serves: 1,283 (run 28), among them `u_can_merge.can_header`
   (64), the four `u_event_buffer.queue` entries (160) and
-  `u_core_station.can_group_data` (38). They are not gated. The tree
-  builder's 781 dummy loads take 0.85 mW of the clock group.
+  `u_core_station.can_group_data` (38). They are not gated.
 - The strict antenna deck flags no gate in release 1.3. In release 1.2 it
   listed `_189884_/B1` at 200.2, within the 220 that may stand.
 - The strict antenna check names a gate inside an SRAM by the input pin
