@@ -451,19 +451,27 @@ itself, and the five worst.
 
 Stepping B runs the same stage with its own constraints, keeps every flop's
 size and leaves the clock tree as stepping A built it, its wires included. The
-detailed router rips up and reroutes any net next to a change, clock nets too,
-whatever their wire type: in run 28 it moved parts of 42 of stepping A's 3,202
-clock nets, and one leaf's clock pin slew rose from 131.8 to 147.2 ps at the
-typical corner because a jog ran beside its own wire. While stepping B routes,
-every clock net is therefore held (``flow/clock_hold.tcl``): its wire and
-global-route guides are set aside, the net is marked special so that the
-router leaves it alone, and a routing blockage on each of its shapes keeps the
-new wires at spacing from it. After each routing pass the blockages go and the
-wires and guides come back unchanged. After every round stepping B's stage
-also checks the clock pin slew at the typical corner against 150 ps at every
-input pin of a clock net, and stops where one is over. ``make clock-wiring``
-then compares every clock net of stepping B with stepping A, pin by pin and
-shape by shape, and fails on any difference.
+detailed router rips up and reroutes any net next to a change, clock nets
+too: in run 28 it moved parts of 42 of stepping A's 3,202 clock nets, and one
+leaf's clock pin slew rose from 131.8 to 147.2 ps at the typical corner. While
+stepping B routes and repairs antennas, every clock net is therefore held
+(``flow/clock_hold.tcl``). Its wire and global-route guides are set aside,
+its instance pins are taken off it so that the router has nothing of it to
+route, and a routing blockage on each of its shapes keeps the new wires at
+spacing from it. Afterwards the pins, wires and guides come back, and the
+stage stops if a wire does not come back with every shape. A new or resized
+cell whose pins lie under clock wires on every Metal2 track over them cannot
+be reached without moving a clock wire, so such a cell is first moved along
+its row, or to the next rows, with every other cell locked. After every round
+stepping B's stage checks the clock pin slew of every register and SRAM at
+the typical corner against 150 ps, and stops where one is over. ``make
+clock-wiring`` then compares every clock net of stepping B with stepping A,
+pin by pin and shape by shape, and fails on any difference.
+
+The held wires keep the tree's routing, not the wires around it, and the
+extraction of a clock net depends on both: in run 32 a leaf with the same
+shapes read 142.4 ps in stepping B against 131.8 ps in stepping A, because a
+data wire that had shielded two of its legs from each other was routed again.
 
 Antennas at the SRAM inputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

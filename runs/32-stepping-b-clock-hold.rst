@@ -101,3 +101,22 @@ On run 28's stepping A, at the typical corner, clock gate inputs reach 377 ps
 (27 over 150 ps) and buffer inputs 342 ps, while the register clock pins reach
 131.8 ps, which is the figure that sign-off reads. The check now counts
 register and SRAM clock pins.
+
+Clock pin slew with the wires held
+----------------------------------
+
+With every clock wire held, b6's first round ended with the clock pin slew at
+``g_can[3].u_can_rx.data_timing[1]`` at 142.4 ps at the typical corner,
+against 131.8 ps in stepping A on the same extraction (the stage's own, of
+run 28's stepping A final database). The clock net's wires are the same
+shapes in both, and its ground capacitance is 40.3 against 40.2 fF. What grew
+is the coupling between the net's own legs, from 13.8 to 21.8 fF, and to
+``net24433`` beside it, from 9.8 to 11.1 fF. ``place24433``, whose input is
+``net24434``, was resized from ``sg13g2_buf_1`` to ``_2`` under the clock
+wire, and its nets and the data wires around them were routed again, so a
+wire that had run between two legs of the clock net, and shielded one from
+the other, no longer does. Holding the clock wires keeps the tree's routing,
+but not the wires around it, and the extraction of a clock net depends on
+both. Holding every unchanged net beside a clock wire as well, and keeping
+the rerouted nets a track away from clock wires, would keep the neighbours;
+that was not tried.

@@ -280,3 +280,21 @@ the 1.788 mm2 of macros.
      - not run
      - not run
      - as run 28
+   * - `31 <31-clock-balance-trials.rst>`_
+     - 0f07b1c, run 28's placed and clock-tree databases
+     - Clock tree variants judged on global routes; the clock balance stage on run 28's tree, routed and extracted, leaves the port registers 0.386 ns off the mean (2 over 0.35 ns, run 28: 88)
+     - -0.193 (before the repair stage)
+     - -0.53
+     - -0.111 (before the repair stage)
+     - 0
+     - 0 (router)
+     - as run 28
+   * - `32 <32-stepping-b-clock-hold.rst>`_
+     - 0f07b1c, run 28's stepping A
+     - Stepping B's repair stage with every clock wire held; the clock wiring check fails on run 28's stepping B (42 of 3,202 clock nets rerouted)
+     - see the record
+     - see the record
+     - see the record
+     - not run
+     - see the record
+     - as run 28
