@@ -148,3 +148,34 @@ run 28 had 88. The global-route stage after the balance ended at -0.347 ns of
 setup and -0.096 ns of fast hold (run 28: +0.019 and +0.021 ns); its repair
 stopped with RSZ-0062 on ``u_timing_unit.forward_state[56]``, which the
 repair after routing reached with -0.193 ns as above.
+
+The repair stage then did this to the clock, against run 28's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repair stage on stepping A
+     - Run 28
+     - v2d
+   * - Launch registers clocked earlier
+     - 7
+     - 7
+   * - Leaf drivers sized up after the moves (round 2)
+     - 9
+     - 1 (151 ps)
+   * - After the stage: setup, fast hold
+     - +0.042, +0.044 ns
+     - +0.049, +0.049 ns
+   * - Cells touched
+     - 207 (0.28%)
+     - 147 (0.20%): 131 added, 16 resized
+   * - Worst register clock pin slew at typical, stage's extraction
+     - 131.8 ps (sign-off)
+     - 133.6 ps
+
+v2d's stage stopped at its last step, the clock pin slew check, because that
+trial's copy of the flow still counted clock gate and buffer inputs (371.8 ps
+at a correlator gate's clone, 83 pins over 150 ps); the repaired database had
+been saved before it. The register and SRAM clock pins of that database read
+133.6 and 90.3 ps. Trial v4, with the re-laid trunk and the balance at 120 um,
+was still in global routing when this record was written.

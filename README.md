@@ -31,9 +31,12 @@ been built from it yet, so every figure in the tables below is still run 28's
   fitted to run 28's extraction (run 29), leads the SRAM clock pins, splits
   slow leaves and moves port registers more than 0.3 ns from the mean. On run
   28's tree it brought the port registers from 0.702 to 0.292 ns off the mean
-  on the global routes (run 31, trial v2d). The clock-tree stage now lays the
-  trunk's kept round again exactly, and on that tree the balance moved 6 port
-  registers instead of 90 (trials v4 and v4r).
+  on the global routes, and after detailed routing and extraction they read
+  0.386 ns (2 over 0.35 ns) where run 28 read 0.539 ns (88 over); stepping
+  A's repair stage then moved 2 port registers, 2 SRAM clock pins and split or
+  sized up 6 leaves, against 88, 4 and 16 in run 28 (run 31, trial v2d). The
+  clock-tree stage now lays the trunk's kept round again exactly, and on that
+  tree the balance moved 6 port registers instead of 90 (trials v4 and v4r).
 - Stepping B holds every clock wire of stepping A through its routing
   (`flow/clock_hold.tcl`), and `make clock-wiring` in `make signoff-b`
   compares each clock net of the two steppings, pins and every wire shape;
@@ -286,9 +289,10 @@ inputs changes.
   yet run in a `make signoff`.
 - The tree is balanced on the placement's parasitics, which miss the trunk's
   detours around the SRAM rows (run 29). The clock balance stage on global
-  routes takes that up (run 31), but no tree built with it has yet been
-  routed in detail and extracted in a `make signoff`, so the target of 0.35 ns
-  before the repair stage after routing is not yet shown. A trunk model fitted
+  routes takes that up (run 31): on run 28's tree, routed and extracted, the
+  port registers read 0.386 ns before the repair stage, 36 ps and two
+  registers over the target of 0.35 ns, so the repair stage still moved two.
+  No tree built with the balance has yet gone through a `make signoff`. A trunk model fitted
   to the extraction (run 29) left one port register 0.61 ns off that the
   balance could not move (run 31, trial v3a), so the flow keeps the model
   fitted to the estimate. Laying the trunk's legs through columns free of
