@@ -58,6 +58,8 @@ proc wire_shapes {wire} {
 }
 
 # Hold every routed clock net
+# A net held once must have its wire at every later hold.
+set clock_wired [dict create]
 proc hold_clock_wires {} {
   global held_clock_wires
   set block [ord::get_db_block]
@@ -67,7 +69,11 @@ proc hold_clock_wires {} {
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] ne "CLOCK"} continue
     set wire [$net getWire]
-    if {$wire eq "NULL"} continue
+    if {$wire eq "NULL"} {
+      if {[dict exists $::clock_wired [$net getName]]} { error "clock hold: [$net getName] has lost its wire" }
+      continue
+    }
+    dict set ::clock_wired [$net getName] 1
     set obstructions {}
     foreach shape [lsort -unique [wire_shapes $wire]] {
       lassign $shape layer xmin ymin xmax ymax

@@ -376,9 +376,11 @@ proc route_changes {round masters_before signatures_before} {
   check_placement -verbose
 
   # Take the wires off nets whose pins changed, moved or changed size
+  # Where the stage leaves the clock tree alone, a clock net keeps its wire whatever its pins read.
   set changed 0
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
+    if {!$clock_repair && [$net getSigType] eq "CLOCK"} continue
     set name [$net getName]
     if {[dict exists $signatures_before $name] && [dict get $signatures_before $name] eq [net_signature $net]} continue
     set wire [$net getWire]
