@@ -77,11 +77,17 @@ stage:
    * - b5
      - b4, held until the antenna repair ends, and each wire checked whole
        when it is put back
-     - round 1 routed clean and held every wire; the stage then stopped at
+     - Round 1 routed with 0 violations, 2 antenna rounds, 0 antenna nets
+       left, and all 3,202 wires came back whole; the stage then stopped at
        its own clock pin slew check, which counted gate and buffer inputs
    * - b6
      - b5 with the slew check on register and SRAM clock pins only
-     - see below
+     - Round 1 as b5, and the check passed (142.4 ps, below). Round 2 found
+       only 482 clock nets with a wire when it came to hold them; stopped
+   * - b7
+     - b6, the reroute step leaving clock nets' wires in place, and the hold
+       stopping on a clock net that has lost its wire
+     - Still running when this record was written
 
 Every short of b2 lay between a via's Metal2 pad at a pin and a held clock
 wire, at cells that the repair had resized or added (``place24433``, an
@@ -90,11 +96,15 @@ their new pins lay under clock wires on every Metal2 track over them. The
 stage now moves such a cell along its row, a site further each pass, then to
 the rows next to it, with every other cell locked
 (``move_blocked_cells`` in ``flow/clock_hold.tcl``). Why b4's clock nets lost
-their wires between the first routing and the antenna round was not found. A
-reproduction outside the stage (hold, release, antenna check and repair,
-incremental global route) kept all 3,202, so the stage now holds the wires
-until its antenna repair ends, and stops if any wire does not come back with
-every shape.
+their wires between the first routing and the antenna round, and b6's
+between its first and second rounds, was not found. The database that b6
+saved after round 1 holds all 3,202 wires, and a reproduction outside the
+stage (hold, release, antenna check and repair, incremental global route)
+kept all 3,202 too. The stage now holds the wires until its antenna repair
+ends, stops if a wire does not come back with every shape, leaves every clock
+net's wire in place in its reroute step, whose pin signatures are the one
+step of the round that destroys wires, and stops if a clock net that it held
+before has lost its wire.
 
 The stage's clock pin slew check first counted every input on a clock net.
 On run 28's stepping A, at the typical corner, clock gate inputs reach 377 ps
@@ -105,7 +115,10 @@ register and SRAM clock pins.
 Clock pin slew with the wires held
 ----------------------------------
 
-With every clock wire held, b6's first round ended with the clock pin slew at
+With every clock wire held, b6's first round ended at +0.025 ns of setup at
+the slow corner and 0.000 ns of hold at the fast corner (run 28's stepping B
+after its first round: +0.068 ns), with 68 pins left over the stage's working limit of
+0.77 ns for the next round (66), and with the clock pin slew at
 ``g_can[3].u_can_rx.data_timing[1]`` at 142.4 ps at the typical corner,
 against 131.8 ps in stepping A on the same extraction (the stage's own, of
 run 28's stepping A final database). The clock net's wires are the same
