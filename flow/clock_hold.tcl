@@ -117,6 +117,37 @@ proc release_clock_wires {} {
   set held_clock_wires {}
 }
 
+# Keep clock wires out of an incremental global route
+# After a detailed route in the same session, the global router's incremental end takes the wire off every
+# net whose route it redoes, clock nets released from a hold among them: trial b6's second round lost 2,720
+# of 3,202 clock wires there, and a small routed design in the same steps lost all of them. The wires are
+# set aside around that step and put back unchanged.
+proc set_aside_clock_wires {} {
+  global aside_clock_wires
+  set aside_clock_wires {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+    set wire [$net getWire]
+    set shapes [llength [lsort -unique [wire_shapes $wire]]]
+    $wire detach
+    lappend aside_clock_wires [list $net $wire $shapes]
+  }
+  puts "clock hold: [llength $aside_clock_wires] clock wires set aside"
+}
+proc put_back_clock_wires {} {
+  global aside_clock_wires
+  foreach aside $aside_clock_wires {
+    lassign $aside net wire shapes
+    if {[$net getWire] ne "NULL"} { error "clock hold: [$net getName] was routed while its wire was set aside" }
+    $wire attach $net
+    if {[llength [lsort -unique [wire_shapes [$net getWire]]]] != $shapes} {
+      error "clock hold: the wire of [$net getName] did not come back whole"
+    }
+  }
+  puts "clock hold: [llength $aside_clock_wires] clock wires put back"
+  set aside_clock_wires {}
+}
+
 # Move new and resized cells whose pins lie under clock wires
 # A pin is reached by a via to Metal2 on one of the Metal2 tracks over it. Where clock wires on Metal2 cover
 # every such track, the router can only reach the pin by moving the clock wire, which a held net forbids:

@@ -388,7 +388,9 @@ proc route_changes {round masters_before signatures_before} {
     incr changed
   }
   puts "eco: round $round: $changed nets to route again"
+  if {!$clock_repair} { set_aside_clock_wires }
   global_route -end_incremental -congestion_report_file $build/${output_stage}_congestion_$round.rpt
+  if {!$clock_repair} { put_back_clock_wires }
   eco_elapsed "round $round legalization and global routing"
 
   # Fill, then route in detail
