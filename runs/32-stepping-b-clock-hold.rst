@@ -87,7 +87,8 @@ stage:
    * - b7
      - b6, the reroute step leaving clock nets' wires in place, and the hold
        stopping on a clock net that has lost its wire
-     - Still running when this record was written
+     - Stopped unfinished when its machine was shut down; not run again,
+       since the cause below was found first
 
 Every short of b2 lay between a via's Metal2 pad at a pin and a held clock
 wire, at cells that the repair had resized or added (``place24433``, an
@@ -95,16 +96,36 @@ wire, at cells that the repair had resized or added (``place24433``, an
 their new pins lay under clock wires on every Metal2 track over them. The
 stage now moves such a cell along its row, a site further each pass, then to
 the rows next to it, with every other cell locked
-(``move_blocked_cells`` in ``flow/clock_hold.tcl``). Why b4's clock nets lost
-their wires between the first routing and the antenna round, and b6's
-between its first and second rounds, was not found. The database that b6
-saved after round 1 holds all 3,202 wires, and a reproduction outside the
-stage (hold, release, antenna check and repair, incremental global route)
-kept all 3,202 too. The stage now holds the wires until its antenna repair
-ends, stops if a wire does not come back with every shape, leaves every clock
-net's wire in place in its reroute step, whose pin signatures are the one
-step of the round that destroys wires, and stops if a clock net that it held
-before has lost its wire.
+(``move_blocked_cells`` in ``flow/clock_hold.tcl``). The database that b6 saved after round 1 holds all 3,202 wires, and a
+reproduction outside the stage (hold, release, antenna check and repair,
+incremental global route) kept all 3,202 too, because it ran no detailed
+route in between. The loss needs a detailed route earlier in the same
+session. On the installed flow scripts' example design ``gcd``, routed by
+its stock flow, these steps in one session lose every clock wire:
+
+::
+
+   start: 10 of 10 clock, guides 154, data 420 of 420
+   clock hold: 10 clock nets held with 515 blockages
+   routed: 0 of 10 clock, guides 0, data 420 of 420       (detailed_route while held)
+   clock hold: 10 clock nets released
+   released: 10 of 10 clock, guides 154, data 420 of 420
+   after grt: 0 of 10 clock, guides 154, data 191 of 420  (global_route -start_incremental, -end_incremental)
+
+The incremental global route that follows a detailed route takes the wire
+off every net that it routes again, here 229 data nets and every clock net,
+although no pin changed. Repair antennas routes globally in the same way,
+which is where b4 lost its wires. With the clock wires detached around
+``global_route -end_incremental`` and attached again after it, the same
+steps keep all 10 clock wires through that route and a second held detailed
+route.
+
+The stage now holds the wires until its antenna repair ends, sets every
+clock wire aside around each incremental global route
+(``set_aside_clock_wires`` and ``put_back_clock_wires`` in
+``flow/clock_hold.tcl``), stops if a wire does not come back with every
+shape, leaves every clock net's wire in place in its reroute step, and stops
+if a clock net that it held before has lost its wire.
 
 The stage's clock pin slew check first counted every input on a clock net.
 On run 28's stepping A, at the typical corner, clock gate inputs reach 377 ps
