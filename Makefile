@@ -120,7 +120,7 @@ ECO_STAGE ?= eco
 ECO_SDC ?=
 ECO_CLOCKS ?= 1
 ECO_KEEP_FLOPS ?= 0
-ECO_SCRIPTS := flow/eco.tcl flow/eco_report.tcl flow/eco_extract.tcl flow/eco_clock.tcl flow/sram_diodes.tcl
+ECO_SCRIPTS := flow/eco.tcl flow/eco_report.tcl flow/eco_extract.tcl flow/eco_clock.tcl flow/sram_diodes.tcl flow/clock_hold.tcl
 export ECO_INPUT ECO_STAGE ECO_SDC ECO_CLOCKS ECO_KEEP_FLOPS
 eco: $(BUILD_DIR)/$(ECO_STAGE).odb
 

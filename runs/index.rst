@@ -298,3 +298,12 @@ the 1.788 mm2 of macros.
      - not run
      - see the record
      - as run 28
+   * - `33 <33-release-1.4-attempt.rst>`_
+     - 6ffc92c, fresh clone
+     - ``make signoff`` of both steppings; stepping A and stepping B ``SIGNOFF FAIL`` on the shift mode's port skew (1.2097 and 1.2078 ns against 1.2), stepping B also on 3 pins at 0.8102 ns, both on the record
+     - +0.060 (A), +0.062 (B)
+     - 0.00
+     - +0.050 (A), +0.050 (B), fast corner, repair stage's own figures
+     - 0
+     - 0
+     - 1.222 mm2 of standard cells (A)

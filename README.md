@@ -22,6 +22,17 @@ event banks at the southeast under the event pins.
 
 ## Status
 
+Run 33 (`runs/33-release-1.4-attempt.rst`) is `make signoff` in a fresh clone
+of commit 6ffc92c, meant as release 1.4. Both steppings are `SIGNOFF FAIL`
+and it is not a release. Each misses the shift mode's port skew, in which
+every register counts, at the slow corner (1.2097 and 1.2078 ns against
+1.2 ns, route-table registers behind entry gate clones and a register behind
+two stacked leaf splits), stepping B also has 3 pins at 0.8102 ns against
+0.8 ns, and the record failed in both. Stepping B kept stepping A's clock
+wiring (`CLOCK WIRING PASS`, 3,195 nets), and before the repair stage the
+port registers read 0.435 ns from the mean (1 over 0.35 ns, run 28: 0.539 ns,
+88 over). The tables below are still run 28's.
+
 Since release 1.3 the flow has changed in three places, and no release has
 been built from it yet, so every figure in the tables below is still run 28's
 (release 1.3). The changes, and the trials that judged them, are:
