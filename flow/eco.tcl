@@ -445,6 +445,10 @@ if {$clock_repair} {
   puts "eco: SRAM clock pins moved: [lead_sram_clocks 0.1 300]"
   puts "eco: clock nets split: [split_slow_leaves 0.135]"
   puts "eco: port registers moved: [balance_port_registers clk_core 0.35 120]"
+  puts "eco: clock gates moved for the shift mode: [lead_late_gates clk_core $shift_port_offset $shift_gate_reach]"
+  set registers [dict create]
+  foreach inst [$block getInsts] { if {[is_clocked_register $inst]} { dict set registers [$inst getName] 1 } }
+  puts "eco: registers moved for the shift mode: [balance_port_registers clk_core $shift_port_offset 120 $registers]"
   eco_elapsed "clock repair"
 }
 repair_round 1
@@ -454,11 +458,14 @@ extract_corners ${output_stage}_round_1
 eco_report "after round 1" $build/${output_stage}_round_1
 if {!$clock_repair} { check_clock_pin_slew "after round 1" }
 
-# Rounds 2 to 4: sizes, setup and hold again on the new routes' parasitics
+# Rounds 2 to 6: sizes, setup and hold again on the new routes' parasitics
 # The new cells of a round were sized without their wires. A further round runs only while setup or hold fails
 # or a pin is over its transition or capacitance limit. Run 25's stepping B left 3 pins over 0.8 ns after its
-# third round, whose own routes were never checked, so a fourth round may follow it.
-set last_round 4
+# third round, whose own routes were never checked, so a fourth round may follow it. Run 33's stepping B still
+# had 39 pins over the working limit after its third round and 3 over the constraint after its fourth, on nets
+# that the fourth round's diodes and routes had loaded. From the fourth round on, the stage stops once no pin
+# is over the constraint itself.
+set last_round 6
 for {set round 2} {$round <= $last_round} {incr round} {
   lassign [round_state] round_masters round_signatures
   remove_fillers
@@ -475,14 +482,18 @@ for {set round 2} {$round <= $last_round} {incr round} {
   set setup_slack [get_property [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0] slack]
   set hold_slack [get_property [lindex [find_timing_paths -path_delay min -sort_by_slack -group_path_count 1] 0] slack]
   set violators 0
+  set over_constraint 0
   foreach corner {slow typ fast} {
     foreach check {max_slew max_capacitance} {
-      incr violators [lindex [corner_violators $corner $check $build/${output_stage}_round_${round}_${check}_$corner.rpt] 0]
+      set file $build/${output_stage}_round_${round}_${check}_$corner.rpt
+      incr violators [lindex [corner_violators $corner $check $file] 0]
+      incr over_constraint [expr {$check eq "max_slew" ? [pins_over $file $transition_limit] : [llength [violating_pins $file]]}]
     }
   }
-  puts [format "eco: after round %d: worst setup %.3f ns, worst hold %.3f ns, %d pins over transition or capacitance limits" \
-    $round $setup_slack $hold_slack $violators]
+  puts [format "eco: after round %d: worst setup %.3f ns, worst hold %.3f ns, %d pins over transition or capacitance limits, %d over the constraints" \
+    $round $setup_slack $hold_slack $violators $over_constraint]
   if {$setup_slack >= 0 && $hold_slack >= 0 && $violators == 0} break
+  if {$setup_slack >= 0 && $hold_slack >= 0 && $round >= 4 && $over_constraint == 0} break
 }
 
 # Check the SRAM inputs' diodes, then list touched cells

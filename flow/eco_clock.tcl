@@ -309,12 +309,12 @@ proc prune_clock_net {net} {
 # A register may join a buffer's net below its own clock gate or a clone of it, but no trunk, tap or SRAM clock net.
 # Where no net in reach comes within the limit, a new buffer beside the register is fed from a net up to twice the
 # reach away, so that the long wire ends at a buffer input. The buffer is taken to add the delay of the register's own leaf stage.
-proc balance_port_registers {clock limit reach} {
+proc balance_port_registers {clock limit reach {names {}}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_buf_8]
 
   # Measure the port registers against the mean
-  set names [clock_port_registers]
+  if {![dict size $names]} { set names [clock_port_registers] }
   lassign [::clock_arrival::measure $clock] clock_name pins means
   if {![dict size $means]} { error "balance_port_registers: $clock has no propagated arrival" }
   set registers {}
@@ -413,6 +413,124 @@ proc balance_port_registers {clock limit reach} {
   puts "eco: moved $moved port registers to other clock nets, added $buffers buffers where no net in reach came within the limit,\
     removed $removed cells left without a register, $stranded registers found no better net"
   puts "eco: estimated offset after the moves [clock_offset_report $estimates $means $limit]"
+  return $moved
+}
+
+# Clock late gated registers earlier by their gate
+# In shift mode the scan enable makes every register a port register, held to the mean by the shift budget.
+# Run 33 found the correlator table's entry gate clones on long wires from their clock nets, their registers
+# up to 1.19 ns after the mean. A gate with a register beyond the limit moves its clock input to the clock
+# net within reach that brings every register behind it within the limit with the smallest advance, or else
+# nearest the mean. The net must hang from the same clock port and gate as the gate's own clock net, and takes
+# one gate only, because the arrival of a net with several new loads is not known before it is routed.
+proc clock_gate_above {net} {
+  while {[set driver [clock_driver $net]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {[is_clock_gate_cell $inst]} { return $inst }
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} { return NULL }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} { return NULL }
+  }
+  return NULL
+}
+proc lead_late_gates {clock limit reach} {
+  global clock_fanout_limit
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+
+  # Group every register by the clock gate above it
+  lassign [::clock_arrival::measure $clock] clock_name pins means
+  if {![dict size $means]} { error "lead_late_gates: $clock has no propagated arrival" }
+  set gates [dict create]
+  set above [dict create]
+  set all {}
+  dict for {pin arrivals} $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || ![is_clocked_register [$iterm getInst]]} continue
+    lappend all $arrivals
+    set net [$iterm getNet]
+    if {![dict exists $above $net]} { dict set above $net [clock_gate_above $net] }
+    set gate [dict get $above $net]
+    if {$gate ne "NULL"} { dict lappend gates $gate $arrivals }
+  }
+  puts "eco: $clock_name registers [llength $all], offset from the mean arrival [clock_offset_report $all $means $limit]"
+
+  # List the nets that a gate may join
+  set candidates {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [clock_driver $net]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    if {[string match clock_trunk_* [$inst getName]] || [string match clock_tap_* [$inst getName]]} continue
+    set macro 0
+    foreach iterm [$net getITerms] { if {[[[$iterm getInst] getMaster] isBlock]} { set macro 1 } }
+    if {!$macro} { lappend candidates [list $net {*}[clock_center $inst]] }
+  }
+
+  set roots [dict create]
+  set times [dict create]
+  set used [dict create]
+  set moved 0
+  dict for {gate registers} $gates {
+    set worst [tcl::mathfunc::max {*}[lmap arrivals $registers { clock_offset $arrivals $means }]]
+    if {$worst <= $limit} continue
+    set clock_pin [$gate findITerm CLK]
+    set own [$clock_pin getNet]
+    set root [clock_net_root $own]
+    set before [clock_pin_arrival $clock_pin $clock_name]
+    if {[dict size $before] != [dict size $means]} { error "no clock arrival at [$gate getName]/CLK" }
+    lassign [clock_center $gate] x y
+
+    # Take the net with the smallest advance that brings every register within the limit
+    set best ""
+    set best_advance Inf
+    set best_worst $worst
+    set nearest ""
+    set nearest_worst $worst
+    foreach candidate $candidates {
+      lassign $candidate net net_x net_y
+      if {$net eq $own || [dict exists $used $net] || abs($net_x - $x) + abs($net_y - $y) > $reach * $dbu} continue
+      if {[clock_sink_count $net] >= $clock_fanout_limit} continue
+      if {![dict exists $roots $net]} { dict set roots $net [clock_net_root $net] }
+      if {[dict get $roots $net] ne $root} continue
+      if {![dict exists $times $net]} { dict set times $net [clock_net_arrival $net $clock_name] }
+      set net_times [dict get $times $net]
+      if {[dict size $net_times] != [dict size $means]} continue
+      set shift [dict map {corner time} $net_times { expr {$time - [dict get $before $corner]} }]
+      set advance [expr {-[dict get $shift slow] * 1e9}]
+      if {$advance <= 0} continue
+      set after [tcl::mathfunc::max {*}[lmap arrivals $registers {
+        clock_offset [dict map {corner time} $arrivals { expr {$time + [dict get $shift $corner]} }] $means }]]
+      if {$after <= $limit && $advance < $best_advance} {
+        set best $net
+        set best_advance $advance
+        set best_worst $after
+      }
+      if {$after < $nearest_worst} {
+        set nearest $net
+        set nearest_worst $after
+      }
+    }
+    if {$best eq "" && $nearest ne ""} {
+      set best $nearest
+      set best_worst $nearest_worst
+      set best_advance [expr {([dict get $before slow] - [dict get $times $nearest slow]) * 1e9}]
+    }
+    if {$best eq ""} {
+      puts [format "eco: gate %s with %d registers up to %.3f ns from the mean, no clock net in reach clocks it earlier" \
+        [$gate getName] [llength $registers] $worst]
+      continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect $best
+    prune_clock_net $own
+    dict set used $best 1
+    puts [format "eco: gate %s with %d registers up to %.3f ns from the mean, moved to the net of %s, %.3f ns earlier at slow, estimated %.3f ns" \
+      [$gate getName] [llength $registers] $worst [[[clock_driver $best] getInst] getName] $best_advance $best_worst]
+    incr moved
+  }
   return $moved
 }
 

@@ -54,6 +54,18 @@ proc corner_violators {corner check file} {
   return [list $count $macro_count $macro_worst]
 }
 
+# Count the pins of a violator report that corner_violators has read at or above a value
+# The report gives two decimals, so a pin that reads the value itself may be just over it.
+proc pins_over {file limit} {
+  set handle [open $file]
+  set count 0
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\S+\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+ \(VIOLATED\)$} $line -> value] && $value >= $limit - 0.005} { incr count }
+  }
+  close $handle
+  return $count
+}
+
 # List the pins of a violator report that corner_violators has read
 proc violating_pins {file} {
   set handle [open $file]

@@ -165,6 +165,14 @@ set clock_layer_rc {
 set route_port_offset 0.30
 set route_port_reach 200
 
+# Shift-mode port registers after routing
+# In shift mode the scan enable puts every register on a port path, within 1.2 ns of the mean (3% of the 40 ns
+# period). Run 33 ended at 1.21 ns, with the correlator table's registers behind entry gate clones that stand on
+# long clock wires. The repair stage clocks such gates, then single registers, earlier until every register is
+# within 0.9 ns, which leaves 0.3 ns for the stage's own routes and for stepping B.
+set shift_port_offset 0.9
+set shift_gate_reach 150
+
 # Routing
 # Metal2 and Metal3 keep more of their tracks free in global routing, so that detailed routing has room at the pins.
 # At 0.65 and 0.5 on Metal2 and Metal3 the 40 um gaps between the timing stacks overflowed (run 04); the gaps are now 60.5 um.
