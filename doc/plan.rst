@@ -166,6 +166,9 @@ global-route stage routes the design again.
    * - Port registers from the mean arrival
      - 300 ps at most (the specification allows 500 ps)
      - slow
+   * - Every ``clk_core`` register from the mean arrival, after the repair stage
+     - 0.9 ns at most (the shift mode allows 1.2 ns)
+     - slow
    * - Clock pin slew at registers and macros
      - 150 ps at most
      - typical
@@ -421,6 +424,20 @@ and a port register more than 350 ps from the mean arrival at any corner moves
 to a clock net within 120 um that brings it nearest the mean
 (``flow/eco_clock.tcl``).
 
+In the shift mode ``scan_en`` reaches every scan flop, so every register of
+``clk_core`` is a port register and must lie within 1.2 ns of the mean (3%
+of the 40 ns period). The clock-tree stage and the balance stage hold only
+the functional mode's port registers to the mean, and in run 33 the
+correlator table's registers behind entry gate clones read up to 1.19 ns late
+after extraction, because the clock nets of those clones span 300 to 450 um
+round the arrival stack. The repair stage therefore measures every register.
+A clock gate with a register more than 0.9 ns from the mean moves its clock
+input to an ungated clock net within 150 um, one gate a net, that brings all
+of its registers within 0.9 ns with the smallest advance, or else nearest the
+mean. A register still more than 0.9 ns from the mean then moves as a port
+register does, to a net of its own clock port and gate. The 0.3 ns left
+under the limit is for the stage's own routes and for stepping B.
+
 Each round of stepping A also clocks the launch registers of failing setup
 paths earlier. A register moves to an ungated clock net within 150 um that
 arrives earlier by its worst miss plus 50 ps, provided its own input paths
@@ -438,9 +455,12 @@ the repair before routing left on failing setup paths are taken out, setup
 repair only resizes and swaps pins, and hold repair places delay cells at
 their loads, where the new nets are short. Only nets whose pins changed, moved
 or changed size are routed again, with unchanged cells locked in legalization.
-A second round, and a third while setup or hold still fails, repeats the
-repair on the new routes' parasitics, and the stage lists every added,
-resized, moved and removed cell.
+Further rounds repeat the repair on the new routes' parasitics while setup
+or hold fails or a pin is over its limit, up to six rounds. From the fourth
+round on the stage stops once no pin is over the constraint itself, because
+each round's routes and diodes load a few nets that the round did not see:
+run 33's stepping B ended its fourth round, then the last, with 3 pins at
+0.8102 ns. The stage lists every added, resized, moved and removed cell.
 
 The stage repairs transitions to the constraints' design-wide limit less
 30 ps (1.17 ns in stepping A, 0.77 ns in stepping B), so that neither stepping
