@@ -192,6 +192,15 @@ sign-off of stepping A the port skew is 0.352 ns at the slow corner, the worst
 clock pin slew 131.8 ps at the typical corner and the clock group 17.5 mW with
 the workload's activity.
 
+In release 1.4 (run 34) the clock-tree stage read the port registers within
+0.307 ns of the mean (3 over 300 ps) and a mean insertion of 3.065 ns. The
+balance stage brought them from 0.876 to 0.281 ns on the global routes, and
+on the extracted routes before the repair stage they read 0.435 ns (one
+register over 0.35 ns) and every register 1.206 ns. After the repair stage
+sign-off reads 0.279 ns in the functional mode and 0.904 ns in the shift
+mode at the slow corner, 134.8 ps at the worst clock pin at the typical
+corner, and 17.4 mW in the clock group.
+
 The clock-tree stage reports each figure in its log (``clk_core arrival``,
 ``port registers``, ``tap chains tuned``, ``trunk balanced``, ``clock pin slew
 at the typical corner`` and the clock power with default activity from a

@@ -307,3 +307,12 @@ the 1.788 mm2 of macros.
      - 0
      - 0
      - 1.222 mm2 of standard cells (A)
+   * - `34 <34-release-1.4.rst>`_
+     - f7a8db3, fresh clone
+     - ``make signoff`` of both steppings, release 1.4; the shift mode's port skew 0.904 ns against 1.2 (run 33: 1.2097), stepping B's repair stage stopped after five rounds with no pin over 0.8 ns; stepping A ``SIGNOFF OPEN`` once the record was renewed, stepping B ``SIGNOFF OPEN``, mutants open in both
+     - +0.016 (A), +0.066 (B)
+     - 0.00
+     - +0.051 (A), +0.048 (B), fast corner
+     - 0
+     - 0
+     - 1.223 mm2 of standard cells (A)

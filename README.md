@@ -10,7 +10,7 @@ valid/ready link. The block is one flat level in IHP SG13G2 at 120 MHz with 14
 SRAM macros. Stepping A is implemented first; stepping B tightens hold and
 transition margins by an ECO on stepping A's routed database.
 
-![Routed layout, run 28 (release 1.3)](runs/28-routed.png)
+![Routed layout, run 34 (release 1.4)](runs/34-routed.png)
 
 The L-shaped outline leaves the northeast notch to the host-interface
 neighbor. The boxes are the SRAMs, arranged along the event pipeline: CAN
@@ -18,24 +18,30 @@ receivers in the west strip beside their pins, the map column and beside it
 the correlator between its two route banks at the notch, the three timing
 stacks along the south with the arrival stack nearest the correlator, and the
 event banks at the southeast under the event pins.
-`runs/28-final-units.png` colours the cells by unit.
+`runs/34-final-units.png` colours the cells by unit.
 
 ## Status
 
-Run 33 (`runs/33-release-1.4-attempt.rst`) is `make signoff` in a fresh clone
-of commit 6ffc92c, meant as release 1.4. Both steppings are `SIGNOFF FAIL`
-and it is not a release. Each misses the shift mode's port skew, in which
-every register counts, at the slow corner (1.2097 and 1.2078 ns against
-1.2 ns, route-table registers behind entry gate clones and a register behind
-two stacked leaf splits), stepping B also has 3 pins at 0.8102 ns against
-0.8 ns, and the record failed in both. Stepping B kept stepping A's clock
-wiring (`CLOCK WIRING PASS`, 3,195 nets), and before the repair stage the
-port registers read 0.435 ns from the mean (1 over 0.35 ns, run 28: 0.539 ns,
-88 over). The tables below are still run 28's.
+Release 1.4 is built at commit f7a8db3 (RTL frozen at 0f07b1c) and recorded
+at the commit that holds this README. Run 34 (`runs/34-release-1.4.rst`) is
+one `make signoff` in a fresh clone of f7a8db3 with an empty `build/`, an
+empty home and the locked limits beside the checkout. It rebuilt both
+steppings from the RTL in 5 h 01 min on 8 threads. Stepping A failed only the
+record in that run (its figures had moved from release 1.3's); with
+`runs/signoff.csv` renewed by `signoff run ... --record`, a second sign-off
+run of stepping A gave `SIGNOFF OPEN` with 29 checks passed. Stepping B gave
+`SIGNOFF OPEN` with 30 checks passed, the record, `frozen` and equivalence to
+the RTL included. In both the one open item is the mutant check on its
+pending row (25 of 30 against 26). Every own check and the strict antenna
+deck passed in both steppings, and stepping B kept every clock wire of
+stepping A (`CLOCK WIRING PASS`, 3,196 nets). The shift mode's port skew,
+which run 33 missed at 1.2097 ns, reads 0.904 ns in stepping A and 0.898 ns
+in stepping B against 1.2 ns. Release 1.4 is therefore `SIGNOFF OPEN`, not
+`SIGNOFF PASS`.
 
-Since release 1.3 the flow has changed in three places, and no release has
-been built from it yet, so every figure in the tables below is still run 28's
-(release 1.3). The changes, and the trials that judged them, are:
+Release 1.2 (8599e3c, run 22) remains the last release with `SIGNOFF PASS`.
+The tables below give run 34's figures. Release 1.4 changes four things
+against release 1.3 (run 28), with the RTL frozen:
 
 - A clock balance stage between the clock trees and global routing
   (`flow/clock_balance.tcl`) routes the design globally with clock wire values
@@ -57,9 +63,18 @@ been built from it yet, so every figure in the tables below is still run 28's
 - The testbench has three new runs and `tests/proofs/` a formal check for
   each of the five surviving mutants (run 30). The mutant count stays at 25
   of 30, and the pending row gives each survivor's reason.
+- Stepping A's repair stage holds every `clk_core` register within 0.9 ns of
+  the mean, for the shift mode, in which `scan_en` makes every register a
+  port register with 1.2 ns allowed. It moves late clock gates, then single
+  registers, to earlier clock nets (run 34: 5 gates and 126 registers, from
+  1.206 to 0.904 ns), where run 33 missed the limit at 1.2097 ns. Its
+  rounds go up to six and stop from the fourth once no pin is over the
+  constraint, where run 33's stepping B ended its fourth and last round with
+  3 pins at 0.8102 ns against 0.8 ns.
 
-Release 1.3 is built at commit 85df47c (RTL frozen at 0f07b1c) and recorded
-at the commit that holds this README. Run 28 is one `make signoff` in a fresh
+### Release 1.3
+
+Release 1.3 is built at commit 85df47c (RTL frozen at 0f07b1c). Run 28 is one `make signoff` in a fresh
 clone of 85df47c with an empty `build/`, an empty home and the locked limits
 beside the checkout: it rebuilt both steppings from the RTL in 3 h 23 min on
 8 threads. Every check of the sign-off command passed in both steppings but
@@ -81,8 +96,8 @@ are not `SIGNOFF PASS`:
 
 So release 1.3 is `SIGNOFF OPEN` for both steppings, with mutants as the one
 open item; release 1.2 (8599e3c, run 22) remains the last release with
-`SIGNOFF PASS`. `runs/28-release-1.3.rst` gives the details, and every figure
-below comes from run 28 unless its source says otherwise.
+`SIGNOFF PASS`. `runs/28-release-1.3.rst` gives the details. The figures
+below come from run 34 (release 1.4) unless their source says otherwise.
 
 ### Clock power
 
@@ -106,81 +121,84 @@ tick or on the sample strobe. Release 1.3 makes two changes at those causes:
   insertion 3.294 ns (3.5 ns at most), every clock pin under 150 ps at the
   typical corner (138 ps).
 
-| Power, typical corner, workload activity | Stepping A | Stepping B | Release 1.2 (run 22), A / B |
+| Power, typical corner, workload activity | Stepping A (run 34) | Stepping B (run 34) | Release 1.2 (run 22), A / B |
 |---|---|---|---|
-| Clock group (target 46 mW at most) | 17.543 mW | 17.563 mW | 66.141 / 66.184 mW |
-| Sequential group | 24.647 mW | 24.615 mW | 39.123 / 39.076 mW |
-| Total | 62.645 mW | 62.691 mW | 125.690 / 125.76 mW |
+| Clock group (target 46 mW at most) | 17.415 mW | 17.441 mW | 66.141 / 66.184 mW |
+| Sequential group | 24.647 mW | 24.614 mW | 39.123 / 39.076 mW |
+| Total | 62.538 mW | 62.574 mW | 125.690 / 125.76 mW |
 
-The repair stage after routing still makes clock moves, fewer than before:
-on the extracted routes the port registers reach 0.539 ns from the mean (88
-over 0.35 ns), and it moves those 88 port registers and 4 SRAM clock pins to
-other clock nets and clocks 7 launch registers earlier (115, 2 and 15 in run
-22). Slow leaves are sized up, or split, after the moves (commit 21b51bc), so
+The repair stage after routing still makes clock moves. In run 34 the port
+registers reach 0.435 ns from the mean on the extracted routes (1 over
+0.35 ns, run 28: 0.539 ns, 88 over), and the stage moves 1 SRAM clock pin,
+splits or sizes up 10 leaves and clocks 7 launch registers earlier; for the
+shift mode it moves 5 clock gates and 126 registers (115 port registers, 2
+SRAM pins and 15 launch registers in run 22). Slow leaves are sized up, or split, after the moves (commit 21b51bc), so
 that no clock pin is over 150 ps.
 
 ### Stepping A
 
-`SIGNOFF FAIL` in run 28's own sign-off run, on the record alone, with 28
-checks passed and mutants open; `SIGNOFF OPEN` with 29 checks passed once
-the record was renewed. Passed: the lock, setup, hold, output hold, recovery and removal at every
-corner and mode, transition, capacitance, fanout, port skew, clock pin slew,
+`SIGNOFF FAIL` in run 34's own sign-off run, on the record alone, with 28
+checks passed and mutants open. With the record renewed from run 34's
+figures, a second `signoff run signoff/mta.toml` in the same clone gave
+`SIGNOFF OPEN`, 29 checks passed, mutants open. Passed: the lock, setup,
+hold, output hold, recovery and removal at every corner and mode,
+transition, capacitance, fanout, port skew in both modes, clock pin slew,
 equivalence, gate-level simulation, bench, coverage, IR, power, DRC and LVS.
-The own checks passed on its layout: scan flush, reset from an unknown start,
-hold-buffer share, no TopMetal2, the strict antenna deck, the CAN gating
-lockstep check and the power breakdown.
+The own checks passed on its layout: scan flush, reset from an unknown
+start, hold-buffer share, no TopMetal2, the strict antenna deck, the CAN
+gating lockstep check and the power breakdown.
 
 ### Stepping B
 
-`SIGNOFF FAIL` in run 28's own sign-off run, on the record alone, with 29
-checks passed and mutants open; `SIGNOFF OPEN` with 30 checks passed once
-the record was renewed. It passed what stepping A passed plus `frozen` (ports, pins, pin order,
+`SIGNOFF OPEN` in run 34's own sign-off run, with 30 checks passed and
+mutants open; it read the record after stepping B's figures had been renewed.
+It passed what stepping A passed plus `frozen` (ports, pins, pin order,
 outline, clock tree and logic of stepping A's final database), and it is
 proved equivalent to the RTL frozen at 0f07b1c. Its own checks passed on its
-layout: touched instances, hold-buffer share, scan flush, reset from an
-unknown start, no TopMetal2, the strict antenna deck and the power breakdown.
-Its repair stage now buffers an input port whose net is over the limit and
-may run a fourth round (commit 85df47c, run 27): run 25 had left three pins
-over 0.8 ns.
+layout: touched instances, clock wiring against stepping A, hold-buffer
+share, scan flush, reset from an unknown start, no TopMetal2, the strict
+antenna deck and the power breakdown. Its repair stage ran five of up to six
+rounds and stopped once no pin was over 0.8 ns (run 34).
 
-| Target (specification), stepping A | Required | Run 28 | Release 1.2 (run 22) |
+| Target (specification), stepping A | Required | Run 34 (release 1.4) | Release 1.2 (run 22) |
 |---|---|---|---|
-| `clk_core` setup at the slow corner | 8.333 ns, slack >= 0 | +0.042 ns | +0.040 ns |
-| Hold, 40 ps uncertainty | slack >= 0 | +0.044 ns at the fast corner, +0.080 typical, +0.138 slow, met in both modes, output hold +0.046 ns | +0.051 / +0.083 / +0.109 ns |
-| `scan_en` in shift, 18 ns budget, 40 ns period | slack >= 0 | shift setup +7.199 ns, hold +0.044 ns at the fast corner over all paths | +5.418 / +0.051 ns |
+| `clk_core` setup at the slow corner | 8.333 ns, slack >= 0 | +0.016 ns | +0.040 ns |
+| Hold, 40 ps uncertainty | slack >= 0 | +0.051 ns at the fast corner, +0.122 typical, +0.222 slow, met in both modes, output hold +0.137 ns | +0.051 / +0.083 / +0.109 ns |
+| `scan_en` in shift, 18 ns budget, 40 ns period | slack >= 0 | shift setup +7.215 ns, hold +0.051 ns at the fast corner over all paths | +5.418 / +0.051 ns |
 | Throughput | >= 875 events per 1000 cycles | 875 (bench run `workload`) | 875 |
-| Max transition | 1.2 ns | no pin over, worst 1.169 ns at the slow corner (`_181078_/B2`), 31 ps under | 1.156 ns |
+| Max transition | 1.2 ns | no pin over; worst 1.167 ns at the slow corner (`_164685_/A`) on the repair stage's extraction, 33 ps under | 1.156 ns |
 | Capacitance | Liberty's limits | no pin over | no pin over |
-| Clock pin slew at the typical corner | 150 ps | 131.8 ps worst | 135.3 ps |
-| Skew at port registers | 0.5 ns from the mean | 0.352 ns at slow, 0.245 ns typical, 0.185 ns fast; no register over | 0.341 / 0.245 / 0.179 ns |
-| Hold buffers | < 10% of cell area | 2.24% (1,669 cells), `make hold-share` | 2.91% |
-| Antenna, kit's stricter deck | no gate over 220 | none over 220, none between 200 and 220, `make strict-antenna` | none over 220, one over 200 |
+| Clock pin slew at the typical corner | 150 ps | 134.8 ps worst | 135.3 ps |
+| Skew at port registers, functional mode | 0.5 ns from the mean | 0.279 ns at slow, 0.218 ns typical, 0.201 ns fast; no register over | 0.341 / 0.245 / 0.179 ns |
+| Skew at port registers, shift mode (every register) | 1.2 ns from the mean | 0.904 ns at slow, 0.656 ns typical, 0.499 ns fast; no register over | passed, figure not recorded |
+| Hold buffers | < 10% of cell area | 2.31% (1,730 cells), `make hold-share` | 2.91% |
+| Antenna, kit's stricter deck | no gate over 220 | none over 220, one between 200 and 220, `make strict-antenna` | none over 220, one over 200 |
 | No TopMetal2 shape | none | none, widest TopMetal1 shape 2.2 um, `make topmetal2` | none |
 | Scan flush, reset from an unknown start | every chain, no unknown control output | 16 chains flushed on the final netlist; no unknown output | the same |
 | Outline | 6.57 to 6.64 mm2 | 3879.36 x 1710 um L, 6.63 mm2 bounding box | the same |
-| Static IR drop | <= 3% per rail | 0.14% (1.65 mV), fed only where assumed chip TopMetal2 straps cross the block's straps | 0.25% |
-| Power (workload, typical corner) | reported; clock group 46 mW at most | 62.6 mW, 17.5 mW of it in the clock group | 125.7 / 66.1 mW |
+| Static IR drop | <= 3% per rail | 0.157% (1.88 mV), fed only where assumed chip TopMetal2 straps cross the block's straps | 0.25% |
+| Power (workload, typical corner) | reported; clock group 46 mW at most | 62.5 mW, 17.4 mW of it in the clock group | 125.7 / 66.1 mW |
 | DRC, LVS | clean | clean | clean |
-| Size | about 32,000 cells, 14 SRAMs | 51,220 logic cells (106,334 out of synthesis with ABC's buffers), 74,612 placed; 14 SRAMs | 50,908 logic cells |
+| Size | about 32,000 cells, 14 SRAMs | 51,220 logic cells (106,334 out of synthesis with ABC's buffers), 74,642 placed; 14 SRAMs | 50,908 logic cells |
 | Correlator depth | 16 to 28 | 16 (run 02) | 16 |
 | Bench coverage | 90% of lines and branches | 99.25% of lines, 98.64% of branches | the same |
-| Mutants | 26 of 30, 14 of 20 in control logic | 25 of 30, 18 of 20: open on its pending row | 26 of 30, 18 of 20 |
+| Mutants | 26 of 30, 14 of 20 in control logic | 25 of 30, 17 of 20 in control logic: open on its pending row | 26 of 30, 18 of 20 |
 
-| Target (specification), stepping B: 60 ps hold, 0.8 ns transition | Required | Run 28 | Release 1.2 (run 22) |
+| Target (specification), stepping B: 60 ps hold, 0.8 ns transition | Required | Run 34 (release 1.4) | Release 1.2 (run 22) |
 |---|---|---|---|
-| `clk_core` setup at the slow corner | 8.333 ns, slack >= 0 | +0.056 ns | +0.017 ns |
-| Hold, 60 ps uncertainty | slack >= 0 | +0.051 ns at the fast corner, +0.094 typical, +0.156 slow, met in both modes, output hold +0.055 ns | +0.052 / +0.068 / +0.093 ns |
-| Max transition | 0.8 ns | no pin over, worst 0.769 ns at the slow corner (`_171430_/A1`), 31 ps under | 0.772 ns |
+| `clk_core` setup at the slow corner | 8.333 ns, slack >= 0 | +0.066 ns | +0.017 ns |
+| Hold, 60 ps uncertainty | slack >= 0 | +0.048 ns at the fast corner, +0.199 slow, met in both modes, output hold +0.117 ns | +0.052 / +0.068 / +0.093 ns |
+| Max transition | 0.8 ns | no pin over, worst 0.778 ns at the slow corner (`_124543_/A`), 22 ps under | 0.772 ns |
 | Capacitance | Liberty's limits | no pin over | no pin over |
-| Clock pin slew at the typical corner | 150 ps | 147.2 ps worst (`g_can[3].u_can_rx.data_timing[1]`, 131.8 ps in stepping A) | 138.7 ps |
-| Skew at port registers | 0.5 ns from the mean | 0.345 ns at slow, 0.241 ns typical, 0.182 ns fast | 0.332 ns at slow |
-| Clock tree, SRAMs and flops | kept as in stepping A | kept: `frozen` passed, no flop or SRAM moved or resized, `make eco-changes` | kept |
-| Touched instances | <= 5% | 0.64% (474 of 74,626: 302 added, 172 resized) | 0.66% |
-| Hold buffers | < 10% of cell area | 2.31% (1,734 cells) | 2.97% |
+| Clock pin slew at the typical corner | 150 ps | 142.5 ps worst (134.8 ps in stepping A) | 138.7 ps |
+| Skew at port registers | 0.5 ns functional, 1.2 ns shift, from the mean | 0.278 / 0.219 / 0.201 ns functional, 0.898 / 0.654 / 0.498 ns shift, at slow / typical / fast | 0.332 ns at slow |
+| Clock tree, SRAMs and flops | kept as in stepping A | kept: `frozen` passed, no flop or SRAM moved or resized (`make eco-changes`), every clock net with stepping A's pins, segments and vias (`make clock-wiring`, 3,196 nets) | kept |
+| Touched instances | <= 5% | 0.73% (547 of 74,656) | 0.66% |
+| Hold buffers | < 10% of cell area | 2.37% (1,785 cells) | 2.97% |
 | Antenna, kit's stricter deck | no gate over 220 | none over 220, none between 200 and 220 | none over 220, one over 200 |
 | No TopMetal2 shape, scan flush, reset from an unknown start | as stepping A | passed | passed |
-| Static IR drop | <= 3% per rail | 0.14% (1.67 mV) | 0.25% |
-| Power (workload, typical corner) | reported; clock group 46 mW at most | 62.7 mW, 17.6 mW of it in the clock group | 125.8 / 66.2 mW |
+| Static IR drop | <= 3% per rail | 0.159% (1.91 mV) | 0.25% |
+| Power (workload, typical corner) | reported; clock group 46 mW at most | 62.6 mW, 17.4 mW of it in the clock group | 125.8 / 66.2 mW |
 | DRC, LVS, equivalence to the frozen RTL | clean, equal | clean, equal | clean, equal |
 
 ### Release 1.2
@@ -209,7 +227,8 @@ changed four things against release 1.1 (run 16), with the RTL frozen:
 
 | Release | Commit | Runs | Verdicts |
 |---|---|---|---|
-| 1.3 | 85df47c (the commit of this README records it) | 28 (fresh clone); trials in runs 24 to 27 | Stepping A and stepping B `SIGNOFF OPEN`: every check passed but `mutants`, open on its pending row (25 of 30); strict antenna deck: no gate over 200; clock group 17.5 mW |
+| 1.4 | f7a8db3 (the commit of this README records it) | 34 (fresh clone); trials in runs 29 to 33 | Stepping A and stepping B `SIGNOFF OPEN`: every check passed but `mutants`, open on its pending row (25 of 30); stepping A after renewing the record; strict antenna deck: no gate over 220, one over 200 in stepping A; clock group 17.4 mW |
+| 1.3 | 85df47c | 28 (fresh clone); trials in runs 24 to 27 | Stepping A and stepping B `SIGNOFF OPEN`: every check passed but `mutants`, open on its pending row (25 of 30); strict antenna deck: no gate over 200; clock group 17.5 mW |
 | 1.2 | 8599e3c | 22 (fresh clone); before it 19 to 21 in one clone at 52d9bef, 3207224 and 4387033 | Stepping A and stepping B `SIGNOFF PASS`; strict antenna deck: no gate over 220 |
 | 1.1 | 56b11fb (ebb6c7e records it) | 16 (fresh clone) | Stepping A and stepping B `SIGNOFF PASS`; strict antenna deck, run by hand: four gates over 220 |
 | 1.0 | 6e56c76 | 14 (fresh clone) | Stepping A `SIGNOFF FAIL` (setup -0.169 ns on 23 endpoints, two pins over 1.2 ns), stepping B `SIGNOFF FAIL` (the same setup miss, output hold -0.017 ns, 461 pins over 0.8 ns) |
@@ -220,7 +239,7 @@ what identifies a release.
 
 ## RTL freeze
 
-Release 1.3 is built from the RTL frozen at commit 0f07b1c, and stepping B is
+Releases 1.3 and 1.4 are built from the RTL frozen at commit 0f07b1c, and stepping B is
 proved equivalent to it. Release 1.2 is built from the RTL frozen as it stands
 at commit 67b5ee0. The RTL of 0f07b1c follows two changes for clock
 power whose reason is run 23's breakdown: the CAN receivers' new gates
@@ -277,7 +296,7 @@ inputs changes.
 
 ## Open items
 
-- Release 1.3 is `SIGNOFF OPEN`, not `SIGNOFF PASS`: the mutant check
+- Release 1.4, like 1.3, is `SIGNOFF OPEN`, not `SIGNOFF PASS`: the mutant check
   catches 25 of 30 mutants over all modules against the bar of 26, so
   `mta*:mutants:all` stands in `signoff/pending`. Run 30 tried a new test for
   each survivor. Survivor 3 is equal by structure and survivor 18 (a
@@ -292,23 +311,26 @@ inputs changes.
   `reset_ports` and `channel_enable` stand under `[[extra_bench]]`, because
   design.json holds the 12 runs that the design check allows, and an extra
   bench does not count at a release.
-- Stepping B's worst clock pin slew in release 1.3 is 147.2 ps against 150 ps
-  (131.8 ps in stepping A at the same pin), because its repair stage rerouted
-  parts of 42 clock nets (run 32). The flow now holds the clock wires in
-  stepping B and checks them with `make clock-wiring`; run 32's trial of the
-  whole stage on run 28's stepping A is recorded there, and the check has not
-  yet run in a `make signoff`.
-- The tree is balanced on the placement's parasitics, which miss the trunk's
-  detours around the SRAM rows (run 29). The clock balance stage on global
-  routes takes that up (run 31): on run 28's tree, routed and extracted, the
-  port registers read 0.386 ns before the repair stage, 36 ps and two
-  registers over the target of 0.35 ns, so the repair stage still moved two.
-  No tree built with the balance has yet gone through a `make signoff`. A trunk model fitted
-  to the extraction (run 29) left one port register 0.61 ns off that the
-  balance could not move (run 31, trial v3a), so the flow keeps the model
-  fitted to the estimate. Laying the trunk's legs through columns free of
-  macros raised the mean insertion from 3.29 to 4.30 ns (trial v1c) and was
-  not kept.
+- Stepping B keeps every clock wire of stepping A (`make clock-wiring`,
+  `CLOCK WIRING PASS` in run 34), but its worst clock pin slew still rises
+  from 134.8 ps to 142.5 ps at the typical corner, because data wires beside
+  the held clock wires change their coupling (run 32). It stays under 150 ps.
+- The port registers read 0.435 ns from the mean on the extracted routes
+  before the repair stage, one register over the target of 0.35 ns, in runs
+  33 and 34; the repair stage found no better net for it, and sign-off reads
+  0.279 ns after the stage. The clock balance stage on global routes (run 31)
+  and the tree that lays the trunk's kept round again are the attempts so
+  far. A trunk model fitted to the extraction (run 29) left one port register
+  0.61 ns off that the balance could not move (run 31, trial v3a), so the
+  flow keeps the model fitted to the estimate. Laying the trunk's legs
+  through columns free of macros raised the mean insertion from 3.29 to
+  4.30 ns (trial v1c) and was not kept.
+- The clock-tree stage clusters the correlator table's entry gate clones into
+  clock nets that cross the arrival stack (up to 450 um from their driver),
+  and neither it nor the balance stage measures registers that are not port
+  registers in the functional mode. The repair stage after routing makes up
+  for it with 5 gate and 126 register moves and 32 new clock buffers (run
+  34), which cost stepping A setup slack (+0.016 ns, run 33: +0.060 ns).
 - The tree builder's 787 dummy loads (0.85 mW) stay: without them the
   clock-tree stage stopped in its second tap tuning on a missing object
   (run 31), which was not traced further. Clock gate and buffer inputs reach
@@ -320,20 +342,22 @@ inputs changes.
   that no gate serves: 1,283 (run 28), among them `u_can_merge.can_header`
   (64), the four `u_event_buffer.queue` entries (160) and
   `u_core_station.can_group_data` (38). They are not gated.
-- The strict antenna deck flags no gate in release 1.3. In release 1.2 it
-  listed `_189884_/B1` at 200.2, within the 220 that may stand.
+- The strict antenna deck lists one gate between 200 and 220 in stepping A
+  of release 1.4 (run 34, `hold30174/A` at 201.9 on Metal2), within the 220
+  that may stand, and none in stepping B. It flagged none in release 1.3 and
+  `_189884_/B1` at 200.2 in release 1.2.
 - The strict antenna check names a gate inside an SRAM by the input pin
   nearest to it along the pin edge, marked as not traced; the gates lie
   about 50 um inside the macro, so that name can be wrong (run 18 shows it
   on run 16's GDS). No SRAM gate is flagged in release 1.2 or 1.3.
-- Stepping A's worst transition is 1.169 ns against 1.2 ns (31 ps under, at
-  `_181078_/B2`), and stepping B's 0.769 ns against 0.8 ns (31 ps under, at
-  `_171430_/A1`), both at the slow corner (run 28). The repair stage works to
-  30 ps under each limit; it reaches data nets only, and stepping B keeps the
-  clock tree.
+- Stepping A's worst transition is 1.167 ns against 1.2 ns (33 ps under, at
+  `_164685_/A`, on the repair stage's extraction), and stepping B's 0.778 ns
+  against 0.8 ns (22 ps under, at `_124543_/A`), both at the slow corner (run
+  34). The repair stage works to 30 ps under each limit; stepping B stopped
+  after its fifth round with two pins between 0.77 and 0.8 ns.
 - Stepping A's setup still closes only in the repair stage after routing: in
-  run 28 that stage started from -0.183 ns on 8 endpoints at the slow corner
-  and clocked 7 launch registers earlier (15 in run 19 and 21 in run 16, with
+  run 34 that stage started from -0.047 ns on 3 endpoints at the slow corner
+  and clocked 7 launch registers earlier (run 28: -0.183 ns on 8 endpoints, 7) (15 in run 19 and 21 in run 16, with
   release 1.2's tree, whose trunk was balanced by length).
 - The repair stage picks the port budgets' reference register over three
   corners in one session, where sign-off picks it at one corner. On run 14's
