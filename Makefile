@@ -219,15 +219,21 @@ check-floorplan-selftest: place
 ci-checks-selftest: place
 	scripts/ci_checks_selftest.sh
 
+# Survivor proofs, each against its expected verdict
+# They run beside the flow in CI, on one core each.
+.PHONY: proofs
+proofs:
+	tests/proofs/run_proofs.sh build/proofs
+
 # Continuous integration: the sign-off command on the sources, the flow through
-# global placement with its checks, early sign-off on the placed database, and
-# the floorplan, CI and strict antenna checks seen to fail on bad inputs
+# global placement with its checks and the survivor proofs, early sign-off on the
+# placed database, and the floorplan, CI and strict antenna checks seen to fail on bad inputs
 ci:
 	signoff run signoff/mta.toml --only lock,design,bench,coverage,mutants -j 8
-	$(MAKE) ci-flow
+	$(MAKE) -j2 --output-sync=target ci-flow proofs
 	signoff run signoff/mta.toml --early $(BUILD_DIR)/placed.odb -j 8
 	$(MAKE) check-floorplan-selftest ci-checks-selftest strict-antenna-selftest
-	@echo "ci: 6 passed, 0 failed"
+	@echo "ci: 7 passed, 0 failed"
 
 # Sign-off: the signoff command and the project's own checks on the final layout
 # Every check runs, and the target fails at the end if any of them failed.
