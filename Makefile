@@ -79,13 +79,15 @@ final: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.png $(BUILD_DIR)/final_units.pn
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 
 $(BUILD_DIR)/cts.inputs: FORCE
-	@$(STAMP) $@ $(BUILD_DIR)/placed.odb flow/cts.tcl flow/clock_report.tcl $(SETTINGS) $(CONSTRAINTS)
+	@$(STAMP) $@ $(BUILD_DIR)/placed.odb flow/cts.tcl flow/cts_repair.tcl flow/clock_tree.tcl flow/clock_report.tcl $(SETTINGS) $(CONSTRAINTS)
 
 $(BUILD_DIR)/cts.inputs: $(BUILD_DIR)/placed.odb
 
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.inputs
 	$(call openroad,flow/cts.tcl,$(BUILD_DIR)/cts.log)
-	@grep -E "corner worst|^tns|hold buffers|later than" $(BUILD_DIR)/cts.log
+	$(call openroad,flow/cts_repair.tcl,$(BUILD_DIR)/cts_repair.log)
+	@grep -E "later than|^port registers" $(BUILD_DIR)/cts.log
+	@grep -E "corner worst|^tns|hold buffers" $(BUILD_DIR)/cts_repair.log
 
 $(BUILD_DIR)/balanced.inputs: FORCE
 	@$(STAMP) $@ $(BUILD_DIR)/cts.odb flow/clock_balance.tcl flow/eco_clock.tcl $(SETTINGS) $(CONSTRAINTS)
@@ -259,6 +261,20 @@ signoff:
 	@$(MAKE) --no-print-directory -j2 -k signoff-a signoff-b \
 		|| { echo "sign-off failed, see the stepping verdicts above"; exit 1; }
 	@echo "sign-off: no check failed in either stepping, see the signoff verdicts above"
+
+# The release bars on both steppings' databases, after make signoff
+# Nothing may be open, and the extra bench runs do not count. Each stepping keeps its own report folder.
+.PHONY: signoff-release signoff-release-a signoff-release-b
+signoff-release:
+	@$(MAKE) --no-print-directory -j2 -k signoff-release-a signoff-release-b \
+		|| { echo "release sign-off failed, see the stepping verdicts above"; exit 1; }
+	@echo "release sign-off: both steppings passed the release bars"
+
+signoff-release-a:
+	signoff run signoff/mta.toml --release --out build/signoff/release_a -j $(SIGNOFF_JOBS)
+
+signoff-release-b:
+	signoff run signoff/mta_b.toml --release -D flow=$(BUILD_DIR) --out build/signoff/release_b -j $(SIGNOFF_JOBS)
 
 signoff-a: final views power-sources
 	@failed=""; mkdir -p $(CHECK_DIR); \

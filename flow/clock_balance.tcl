@@ -25,6 +25,7 @@ foreach {corner layer resistance capacitance} $clock_layer_rc {
 global_route -congestion_report_file $build/congestion_balance.rpt
 estimate_parasitics -global_routing
 report_clock_offsets clk_core $route_port_offset
+report_register_offsets clk_core $route_shift_offset
 
 # Lead the SRAM clock pins and split slow leaves
 global_route -start_incremental
@@ -32,6 +33,22 @@ puts "clock balance: SRAM clock pins moved: [lead_sram_clocks 0.1 300]"
 puts "clock balance: clock nets split: [split_slow_leaves 0.135]"
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/congestion_balance.rpt
+
+# Clock late gates, then single registers, earlier for the shift mode, and again on the new routes
+# Every register must come within the shift mode's offset of the mean before the port registers are moved
+# within the functional one, since the moves shift the mean.
+set registers [dict create]
+foreach inst [$block getInsts] { if {[is_clocked_register $inst]} { dict set registers [$inst getName] 1 } }
+for {set pass 1} {$pass <= 2} {incr pass} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  set gates [lead_late_gates clk_core $route_shift_offset $shift_gate_reach]
+  set moved [balance_port_registers clk_core $route_shift_offset $route_port_reach $registers]
+  puts "clock balance: shift pass $pass: clock gates moved: $gates, registers moved: $moved"
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/congestion_balance.rpt
+  if {$gates + $moved == 0} break
+}
 
 # Move the port registers, and again where a moved register's new route put it back over the limit
 for {set pass 1} {$pass <= 3} {incr pass} {
@@ -45,6 +62,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 }
 estimate_parasitics -global_routing
 report_clock_offsets clk_core $route_port_offset
+report_register_offsets clk_core $route_shift_offset
 puts "clock balance: [split_slow_leaves 0.135] clock nets still over 135 ps at typical, split"
 detailed_placement
 check_placement -verbose

@@ -4,38 +4,8 @@ load_stage placed
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Tree settings
-# A gate's registers are split where they lie farther apart than the span, or at a gap wider than the gap setting.
-set gate_cluster_span 400.0
-set gate_cluster_gap 100.0
-set gate_cluster_least 4
-set trunk_tap_registers 320
-set trunk_repeater_span 600.0
-set tap_stages 3
-set trunk_buffer sg13g2_buf_16
-set clock_buffer sg13g2_buf_8
-set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
-set tree_root_buffer sg13g2_buf_8
-set leaf_buffer sg13g2_buf_2
-set sized_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set clock_node_slew 0.18
-set sram_clock_slew 0.15
-set tap_chains {
-  {sg13g2_buf_16 sg13g2_buf_16 sg13g2_buf_16}
-  {sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_16}
-  {sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
-  {sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_8}
-  {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8}
-  {sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8}
-  {sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_4}
-  {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4}
-  {sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4}
-  {sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_2}
-}
-set port_skew_target 0.3
-set sram_clock_lead 0.05
-set port_register_reach 200.0
-set untimed_ports [concat $asynchronous_ports scan_en test_mode]
+# Tree settings and shared procedures
+source $::env(FLOW_DIR)/clock_tree.tcl
 
 # Take the SRAM clock pins off the clock nets
 # The tree builder would put them on a macro tree of their own, clocked apart from the registers at their pins.
@@ -51,36 +21,7 @@ foreach inst [find_macros] {
 }
 puts "took [expr {[llength $sram_clock_pins] / 2}] SRAM clock pins off the clock nets"
 
-# Find clock gates, sinks and centers
-proc is_clock_gate {inst} {
-  return [string match sg13g2_*lgcp_* [[$inst getMaster] getName]]
-}
-proc clock_gates {} {
-  set gates {}
-  foreach inst [[ord::get_db_block] getInsts] { if {[is_clock_gate $inst]} { lappend gates $inst } }
-  return $gates
-}
-proc center {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-proc sink_points {net} {
-  set points {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    lappend points [list {*}[center [$iterm getInst]] $iterm]
-  }
-  return $points
-}
-proc centroid {points} {
-  set x 0
-  set y 0
-  foreach point $points {
-    incr x [lindex $point 0]
-    incr y [lindex $point 1]
-  }
-  return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
-}
+# Find the long side of a spread
 proc long_axis {points} {
   set xs [lmap point $points { lindex $point 0 }]
   set ys [lmap point $points { lindex $point 1 }]
@@ -89,10 +30,97 @@ proc long_axis {points} {
   return [list [expr {$width >= $height ? 0 : 1}] [expr {max($width, $height)}]]
 }
 
+# Find sinks that a wire from a point reaches only around a macro
+# No vertical layer crosses an SRAM, so a sink whose two L-shaped paths from the point both cross a macro is
+# reached by a detour. In run 34 such taps drove the correlator table's entry gate clones on both sides of the
+# arrival stack, up to 450 um from their driver, and their registers read up to 1.19 ns late on the extracted routes.
+set macro_boxes [lmap inst [find_macros] {
+  set box [$inst getBBox]
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]
+proc run_blocked {axis at from to} {
+  global macro_boxes
+  if {$from > $to} { lassign [list $to $from] from to }
+  foreach box $macro_boxes {
+    lassign $box x_min y_min x_max y_max
+    if {$axis == 0 && $at > $y_min && $at < $y_max && $to > $x_min && $from < $x_max} { return 1 }
+    if {$axis == 1 && $at > $x_min && $at < $x_max && $to > $y_min && $from < $y_max} { return 1 }
+  }
+  return 0
+}
+proc detoured {x1 y1 x2 y2} {
+  if {![run_blocked 0 $y1 $x1 $x2] && ![run_blocked 1 $x2 $y1 $y2]} { return 0 }
+  return [expr {[run_blocked 1 $x1 $y1 $y2] || [run_blocked 0 $y2 $x1 $x2]}]
+}
+proc weighted_center {points} {
+  set x 0.0
+  set y 0.0
+  set total 0
+  foreach point $points {
+    lassign $point point_x point_y iterm weight
+    set x [expr {$x + $point_x * $weight}]
+    set y [expr {$y + $point_y * $weight}]
+    incr total $weight
+  }
+  return [list [expr {round($x / $total)}] [expr {round($y / $total)}] $total]
+}
+proc detoured_weight {points {x ""} {y ""}} {
+  if {$x eq ""} { lassign [weighted_center $points] x y }
+  set weight 0
+  foreach point $points { if {[detoured $x $y {*}[lrange $point 0 1]]} { incr weight [lindex $point 3] } }
+  return $weight
+}
+
+# Find the cut along a macro edge that leaves the fewest registers behind a macro from the centroids
+# Each side keeps at least the given weight. Only a cut with fewer than the given detoured weight is returned.
+proc macro_cut {points detour least} {
+  global macro_boxes
+  set found {}
+  set best_balance 0
+  foreach axis {0 1} {
+    set edges {}
+    foreach box $macro_boxes { lappend edges [lindex $box $axis] [lindex $box [expr {$axis + 2}]] }
+    foreach edge [lsort -integer -unique $edges] {
+      set below {}
+      set above {}
+      set below_weight 0
+      set above_weight 0
+      foreach point $points {
+        if {[lindex $point $axis] < $edge} {
+          lappend below $point
+          incr below_weight [lindex $point 3]
+        } else {
+          lappend above $point
+          incr above_weight [lindex $point 3]
+        }
+      }
+      if {$below_weight < $least || $above_weight < $least} continue
+      set cut_detour [expr {[detoured_weight $below] + [detoured_weight $above]}]
+      set balance [expr {min($below_weight, $above_weight)}]
+      if {$cut_detour < $detour || ($cut_detour == $detour && [llength $found] && $balance > $best_balance)} {
+        set found [list $below $above]
+        set detour $cut_detour
+        set best_balance $balance
+      }
+    }
+  }
+  return $found
+}
+
 # Split a gate's sinks into clusters
 # A cut goes at the widest gap along the long side if that gap is wide, else at the median.
 proc gate_clusters {points} {
   global gate_cluster_span gate_cluster_gap gate_cluster_least dbu
+
+  # cut first where the registers lie on both sides of a macro
+  if {[llength $points] >= 2 * $gate_cluster_least} {
+    set weighted [lmap point $points { list {*}$point 1 }]
+    set halves [macro_cut $weighted [detoured_weight $weighted] $gate_cluster_least]
+    if {[llength $halves]} {
+      return [concat {*}[lmap half $halves { gate_clusters [lmap point $half { lrange $point 0 2 }] }]]
+    }
+  }
+
   lassign [long_axis $points] axis length
   if {$length <= $gate_cluster_span * $dbu || [llength $points] < 2 * $gate_cluster_least} { return [list $points] }
   set sorted [lsort -integer -index $axis $points]
@@ -204,40 +232,76 @@ proc drive_along {net from_x from_y to_x to_y load} {
 # Each level cuts its sinks across the long side into halves of equal register count, so every tap sits at
 # the same depth. A gate counts for the registers behind it: counted by sinks, one tap took 1,700 of the CAN
 # receivers' gated registers and came out 0.9 ns later than the others (run 24).
+# Where the halves leave registers behind a macro from their centroid, a cut along a macro edge that leaves
+# fewer takes its place, as long as each half keeps the least share of the registers. The tap chains make up
+# for the uneven halves.
 # Each tap is a chain of buffers in one place, and a gate can move up to the chain, ahead of the register tree below it.
 # The taps come out in the order of a full binary tree, so taps 2k and 2k+1 are siblings.
 set taps {}
+set edge_cuts 0
+set short_cuts 0
+proc median_cut {points axis} {
+  set sorted [lsort -integer -index $axis $points]
+  set total [tcl::mathop::+ 0 {*}[lmap point $sorted { lindex $point 3 }]]
+  set half 0
+  set weight 0
+  foreach point $sorted {
+    if {$weight + [lindex $point 3] / 2.0 > $total / 2.0 && $half > 0} break
+    incr weight [lindex $point 3]
+    incr half
+  }
+  set half [expr {min($half, [llength $sorted] - 1)}]
+  return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+}
 proc tap_groups {points depth} {
-  global taps tap_stages trunk_nets
+  global taps tap_stages trunk_nets tap_share_least edge_cuts short_cuts
   if {$depth > 0} {
     lassign [long_axis $points] axis
-    set sorted [lsort -integer -index $axis $points]
-    set total [tcl::mathop::+ 0 {*}[lmap point $sorted { lindex $point 3 }]]
-    set half 0
-    set weight 0
-    foreach point $sorted {
-      if {$weight + [lindex $point 3] / 2.0 > $total / 2.0 && $half > 0} break
-      incr weight [lindex $point 3]
-      incr half
+    lassign [median_cut $points $axis] first second
+    set detour [expr {[detoured_weight $first] + [detoured_weight $second]}]
+
+    # try the short side, then the macro edges
+    if {$detour > 0} {
+      lassign [median_cut $points [expr {1 - $axis}]] short_first short_second
+      set short_detour [expr {[detoured_weight $short_first] + [detoured_weight $short_second]}]
+      if {$short_detour < $detour} {
+        set first $short_first
+        set second $short_second
+        set detour $short_detour
+        incr short_cuts
+      }
     }
-    set half [expr {min($half, [llength $sorted] - 1)}]
-    tap_groups [lrange $sorted 0 [expr {$half - 1}]] [expr {$depth - 1}]
-    tap_groups [lrange $sorted $half end] [expr {$depth - 1}]
+    if {$detour > 0} {
+      set total [tcl::mathop::+ 0 {*}[lmap point $points { lindex $point 3 }]]
+      set halves [macro_cut $points $detour [expr {$tap_share_least * $total}]]
+      if {[llength $halves]} {
+        lassign $halves first second
+        incr edge_cuts
+      }
+    }
+    tap_groups $first [expr {$depth - 1}]
+    tap_groups $second [expr {$depth - 1}]
     return
   }
 
   # place the tap at the centroid of its registers
-  set x 0.0
-  set y 0.0
-  set total 0
-  foreach point $points {
-    lassign $point point_x point_y iterm weight
-    set x [expr {$x + $point_x * $weight}]
-    set y [expr {$y + $point_y * $weight}]
-    incr total $weight
+  # Where that leaves registers behind a macro, the tap moves to the sink that leaves the fewest, nearest the centroid.
+  lassign [weighted_center $points] x y total
+  set detour [detoured_weight $points]
+  if {$detour > 0} {
+    set step [expr {max(1, [llength $points] / 64)}]
+    set best [list $detour 0 $x $y]
+    for {set index 0} {$index < [llength $points]} {incr index $step} {
+      lassign [lindex $points $index] sink_x sink_y
+      set candidate [list [detoured_weight $points $sink_x $sink_y] [expr {abs($sink_x - $x) + abs($sink_y - $y)}] $sink_x $sink_y]
+      if {[lindex $candidate 0] < [lindex $best 0] || ([lindex $candidate 0] == [lindex $best 0] && [lindex $candidate 1] < [lindex $best 1])} {
+        set best $candidate
+      }
+    }
+    puts [format "  tap %d: %d of %d registers behind a macro from the centroid, %d from %.0f %.0f um" [llength $taps] $detour $total \
+      [lindex $best 0] [expr {[lindex $best 2] / 1000.0}] [expr {[lindex $best 3] / 1000.0}]]
+    lassign $best detour distance x y
   }
-  set x [expr {round($x / $total)}]
-  set y [expr {round($y / $total)}]
   set name "clock_tap_[llength $taps]"
   set tap [new_buffer $name $x $y]
   set net [[$tap findITerm X] getNet]
@@ -339,6 +403,7 @@ set points [lmap point [sink_points $clock_net] { list {*}$point [clocked_regist
 set weight [tcl::mathop::+ 0 {*}[lmap point $points { lindex $point 3 }]]
 set depth [expr {max(0, int(ceil(log(double($weight) / $trunk_tap_registers) / log(2))))}]
 tap_groups $points $depth
+puts "tap groups cut across the short side: $short_cuts, along a macro edge: $edge_cuts"
 proc tap_nodes {delays} {
   global taps
   set nodes {}
@@ -406,13 +471,6 @@ foreach net [$block getNets] {
 puts "leaf buffers placed at their sinks: $moved_leaves"
 detailed_placement
 
-# Count the sinks of a net
-proc sink_count {net} {
-  set count 0
-  foreach iterm [$net getITerms] { if {![$iterm isOutputSignal]} { incr count } }
-  return $count
-}
-
 # Split clock nets over the fanout limit
 # A tree's root buffer can drive 16 branches, so each group of at most 7 by x gets a buffer of its own.
 # The eighth place stays free for an SRAM clock pin.
@@ -462,10 +520,6 @@ global_connect
 
 # Find the register tree's nets that drive leaf buffers
 # Only buffers lead there from the clock port, so no clock gate lies above them.
-proc is_register {inst} {
-  set master [$inst getMaster]
-  return [expr {![$master isBlock] && [$inst findITerm CLK] ne "NULL" && ![is_clock_gate $inst]}]
-}
 proc branch_nets {root} {
   set found {}
   set pending [list $root]
@@ -491,10 +545,6 @@ proc branch_nets {root} {
 
 # Find the registers at an SRAM port
 # These are the read registers at its data outputs, or for a write port the registers that drive its inputs.
-proc net_driver {net} {
-  foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return $iterm } }
-  return NULL
-}
 proc port_registers {inst port} {
   set registers {}
   foreach iterm [$inst getITerms] {
@@ -513,23 +563,6 @@ proc port_registers {inst port} {
     if {$driver ne "NULL" && [is_register [$driver getInst]]} { lappend registers [$driver getInst] }
   }
   return [lsort -unique $registers]
-}
-
-# Drive sinks through a new clock buffer placed at a point
-proc buffer_sinks {net sinks x y name} {
-  global block clock_buffer
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] $name]
-  set below [odb::dbNet_create $block "${name}_net"]
-  $below setSigType CLOCK
-  foreach iterm $sinks {
-    $iterm disconnect
-    $iterm connect $below
-  }
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $below
-  return $below
 }
 
 # Buffer clock gate outputs that run far
@@ -636,12 +669,25 @@ proc climb {iterm gain room {at_least 0} {reach 1e9}} {
       set miss [expr {abs($gain - $step)}]
     }
   }
-  if {$best eq ""} { return 0 }
+  if {$best eq "" || [empties_tap [$iterm getNet] $best]} { return 0 }
   set old [$iterm getNet]
   $iterm disconnect
   $iterm connect $best
   prune $old
   return 1
+}
+
+# Tell whether moving a pin off its net to another would leave a tap's chain without a load
+# The pruning would then remove the tap's stages, which the tap tuning needs. In a trial of run 35 every
+# gate of one tap climbed into its chain.
+proc empties_tap {net target} {
+  while {$net ne $target && [sink_count $net] <= 1} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} { return 0 }
+    if {[string match clock_tap_* [[$driver getInst] getName]]} { return 1 }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
 }
 
 # Balance the gated trees against the free registers
@@ -652,115 +698,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 
-# Size the leaf buffers, the taps and the buffers laid by script for their load
-# Each takes the smallest size whose slew at its loads, at the slow corner, meets the node target.
-# Deeper buffers go first, since a buffer's load holds the inputs below it, and a second pass
-# takes in the slower input slews that the first pass gave. The trunk keeps its size for its long wires.
-# The tree builder, given a list, took its largest buffer for nearly every node (run 24). Its inner
-# nodes keep that size, because with every node at the smallest size the taps' delays spread further
-# than their chains could make up.
-proc buffer_depth {inst} {
-  set depth 0
-  set net [[$inst findITerm A] getNet]
-  while {$net ne "NULL" && [set driver [net_driver $net]] ne "NULL"} {
-    incr depth
-    set above [$driver getInst]
-    set input [expr {[is_clock_gate $above] ? "CLK" : "A"}]
-    set net [[$above findITerm $input] getNet]
-  }
-  return $depth
-}
-proc load_slew {inst} {
-  set worst 0.0
-  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    set worst [expr {max($worst, [get_property $pin slew_max])}]
-  }
-  return $worst
-}
-# An SRAM clock pin takes a tighter target, because its wire-bound slew grows less from the typical to
-# the slow corner than a leaf's: at 180 ps at the slow corner an SRAM pin reached 150 ps typical (run 24).
-proc node_slew {inst} {
-  global clock_node_slew sram_clock_slew
-  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-    if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} { return $sram_clock_slew }
-  }
-  return $clock_node_slew
-}
-# Give an SRAM clock pin a buffer of its own beside the macro
-# Sizing up a driver that shares its net with an SRAM pin would move the registers on that net too, which
-# put three port registers of run 24 (trial 16) over their target. The SRAM pin has the lead to spare.
-set sram_split_count 0
-proc buffer_sram_pin {iterm} {
-  global dbu clock_buffer sram_split_count sized_buffers sram_clock_slew
-  set box [$iterm getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set height [[[ord::get_db] findMaster $clock_buffer] getHeight]
-  set macro_box [[$iterm getInst] getBBox]
-  set middle [expr {([$macro_box yMin] + [$macro_box yMax]) / 2}]
-  set buffer_y [expr {$y > $middle ? [$macro_box yMax] + 5 * $dbu : [$macro_box yMin] - 5 * $dbu - $height}]
-  set below [buffer_sinks [$iterm getNet] [list $iterm] $x $buffer_y "sram_clock_split_[incr sram_split_count]"]
-  set buffer [[net_driver $below] getInst]
-  detailed_placement
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
-  foreach master $sized_buffers {
-    replace_cell [$buffer getName] $master
-    sta::worst_slack_cmd max
-    if {[load_slew $buffer] <= $sram_clock_slew} break
-  }
-  return $buffer
-}
-proc size_buffers {insts from_smallest} {
-  global sized_buffers
-  set ordered [lsort -integer -decreasing -index 0 [lmap inst $insts { list [buffer_depth $inst] $inst }]]
-  set changed 0
-  foreach pass {1 2} {
-    foreach item $ordered {
-      set inst [lindex $item 1]
-      set before [[$inst getMaster] getName]
-      set index [expr {$from_smallest ? 0 : max(0, [lsearch $sized_buffers $before])}]
-      set target [node_slew $inst]
-      if {!$from_smallest && [load_slew $inst] <= $target} continue
-      if {!$from_smallest} {
-        set sram_pins {}
-        set others 0
-        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-          if {[$iterm isOutputSignal]} continue
-          if {[[[$iterm getInst] getMaster] isBlock]} { lappend sram_pins $iterm } else { incr others }
-        }
-        if {[llength $sram_pins] && $others} {
-          foreach iterm $sram_pins { buffer_sram_pin $iterm }
-          incr changed
-          set target [node_slew $inst]
-          if {[load_slew $inst] <= $target} continue
-        }
-      }
-      foreach master [lrange $sized_buffers $index end] {
-        replace_cell [$inst getName] $master
-        if {[load_slew $inst] <= $target} break
-      }
-      if {[[$inst getMaster] getName] ne $before} { incr changed }
-    }
-  }
-  return $changed
-}
+# Find the buffers laid by script and the leaf buffers
 proc scripted_buffers {} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
     if {[regexp {^(clock_tap_|clock_gate_buffer_|clock_split_|sram_clock_buffer_)} [$inst getName]]} { lappend found $inst }
-  }
-  return $found
-}
-proc clock_buffers {} {
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match clock_trunk_* [$inst getName]]} continue
-    set net [[$inst findITerm X] getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { lappend found $inst }
   }
   return $found
 }
@@ -781,6 +724,8 @@ proc leaf_buffers {} {
   }
   return $found
 }
+
+# Size the leaf buffers and the buffers laid by script
 size_buffers [leaf_buffers] 1
 size_buffers [scripted_buffers] 1
 report_sizes "leaf buffers sized for [format %.0f [expr {$clock_node_slew * 1000}]] ps at the slow corner" [leaf_buffers]
@@ -1050,57 +995,7 @@ foreach {iterm root} $sram_clock_pins {
 }
 
 # Find the registers on port paths of the main clock
-proc is_untimed {name} {
-  global untimed_ports
-  foreach pattern $untimed_ports { if {[string match $pattern $name]} { return 1 } }
-  return [expr {[llength [get_clocks -quiet [list $name]]] > 0}]
-}
-set port_registers [dict create]
-set timed_inputs {}
-set timed_outputs {}
-foreach port [all_inputs] { if {![is_untimed [get_full_name $port]]} { lappend timed_inputs $port } }
-foreach port [all_outputs] { if {![is_untimed [get_full_name $port]]} { lappend timed_outputs $port } }
-proc add_port_register {pin} {
-  global port_registers
-  if {[$pin instance] eq "NULL"} return
-  set inst [sta::sta_to_db_inst [$pin instance]]
-  if {$inst ne "NULL" && [is_register $inst]} { dict set port_registers [$inst getName] 1 }
-}
-foreach path [find_timing_paths -from $timed_inputs -group_path_count 100000 -endpoint_path_count 1] {
-  add_port_register [get_property $path endpoint]
-}
-foreach path [find_timing_paths -to $timed_outputs -group_path_count 100000 -endpoint_path_count 100] {
-  add_port_register [get_property $path startpoint]
-}
-
-# Report clock arrival at the registers
-proc report_arrival {} {
-  global port_registers port_skew_target
-  lassign [::clock_arrival::measure clk_core] name pins means
-  set times {}
-  set ports {}
-  dict for {pin corners} $pins {
-    set time [expr {[dict get $corners slow] * 1e9}]
-    lappend times $time
-    set register [[sta::sta_to_db_inst [$pin instance]] getName]
-    if {[dict exists $port_registers $register]} { lappend ports [list $time $register] }
-  }
-  set mean [expr {[dict get $means slow] * 1e9}]
-  puts [format "clk_core arrival at the slow corner: %d registers, min %.3f mean %.3f max %.3f ns" \
-    [llength $times] [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times]]
-  set worst 0.0
-  set over 0
-  foreach item $ports {
-    lassign $item time register
-    set offset [expr {abs($time - $mean)}]
-    if {$offset > $port_skew_target} {
-      incr over
-      puts [format "  port register %s at %.3f ns" $register $time]
-    }
-    set worst [expr {max($worst, $offset)}]
-  }
-  puts [format "port registers: %d, worst %.3f ns from the mean, %d over %.2f ns" [llength $ports] $worst $over $port_skew_target]
-}
+find_port_registers
 
 # Move late port registers up their trees
 # A register joins no net whose driver stands farther away than the reach, because the long wire broke the clock slew limit.
@@ -1172,81 +1067,8 @@ report_clock_skew -setup
 report_clock_skew -hold
 report_slack
 
-# Repair slew, capacitance and fanout on the signal nets
-repair_design
-
-# Repair setup at the slow corner
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp -verbose
-report_slack
-
-# Repair hold at both corners
-# The SRAM inputs need up to 1.38 ns of hold at the slow corner, which costs hundreds of delay cells.
-set before [dict create]
-foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
-
-# Report the hold buffers and their area share
-set dbu [$block getDbUnitsPerMicron]
-set hold_count 0
-set hold_area 0.0
-set cell_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} continue
-  set area [expr {[$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
-  set cell_area [expr {$cell_area + $area}]
-  if {![dict exists $before [$inst getName]]} {
-    incr hold_count
-    set hold_area [expr {$hold_area + $area}]
-  }
-}
-puts [format "hold buffers %d, %.0f um2, %.2f%% of %.0f um2 of standard cells" \
-  $hold_count $hold_area [expr {100 * $hold_area / $cell_area}] $cell_area]
-
-# Repair slew again
-# The hold buffers and the gate clones load the enable and scan enable nets, whose slew then passed 1.2 ns.
-repair_design
-
-# Size up clock buffers once more, then legalize
-# In run 24 an SRAM clock pin on a tap's last stage still saw 229 ps at the slow corner after the timing
-# repair, so the check is repeated here, on the legal placement.
-detailed_placement
-estimate_parasitics -placement
-sta::worst_slack_cmd max
-puts "clock buffers resized after the timing repair: [size_buffers [clock_buffers] 0]"
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
-report_slack
-report_clock_skew -setup
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_design_area
-report_arrival
-
-# Report clock cells and leaf placement
-set clock_buffers 0
-set far_leaves 0
-set farthest 0.0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set driver [net_driver $net]
-  if {$driver eq "NULL"} continue
-  set inst [$driver getInst]
-  if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} { incr clock_buffers }
-  set points {}
-  foreach point [sink_points $net] { if {[is_register [[lindex $point 2] getInst]]} { lappend points $point } }
-  if {![llength $points]} continue
-  lassign [centroid $points] x y
-  lassign [center $inst] driver_x driver_y
-  set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
-  if {$distance > $cts_cluster_diameter} { incr far_leaves }
-  set farthest [expr {max($farthest, $distance)}]
-}
-puts [format "clock buffers %d, clock gates %d, leaf drivers over %d um from their registers' centroid: %d, farthest %.1f um" \
-  $clock_buffers [llength [clock_gates]] $cts_cluster_diameter $far_leaves $farthest]
-save_stage cts
-
-# Report clock slew and power at the typical corner
-# The flow's sessions hold only the slow and fast corners, so the report runs in a session of its own.
-set ::env(CORNERS) typ
-exec openroad -no_init -no_splash -threads $threads -exit $::env(FLOW_DIR)/clock_report.tcl >@ stdout 2>@ stderr
+# Save the trees for the timing repair
+# The repair runs in a session of its own. The resizer lists the drivers once, in the tree builder's clock net
+# repair, and the buffers that this script deletes afterwards stay on that list, so repair_design stopped on a
+# deleted pin in trials of run 35. The same database read in a new session repaired cleanly.
+save_stage cts_tree

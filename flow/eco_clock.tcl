@@ -755,3 +755,31 @@ proc report_clock_offsets {clock limit} {
   puts "$clock_name port registers [llength $arrivals], offset from the mean arrival\
     [clock_offset_report $arrivals $means $limit]"
 }
+
+# Report every register's offset from the mean arrival
+# In shift mode the scan enable makes every register a port register.
+proc report_register_offsets {clock limit} {
+  lassign [::clock_arrival::measure $clock] clock_name pins means
+  set arrivals {}
+  set farthest {}
+  dict for {pin times} $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || ![is_clocked_register [$iterm getInst]]} continue
+    lappend arrivals $times
+    lappend farthest [list [clock_offset $times $means] $iterm]
+  }
+  puts "$clock_name registers [llength $arrivals], offset from the mean arrival\
+    [clock_offset_report $arrivals $means $limit]"
+
+  # list the farthest registers with their clock driver
+  foreach item [lrange [lsort -real -decreasing -index 0 $farthest] 0 7] {
+    lassign $item offset iterm
+    set driver [[clock_driver [$iterm getNet]] getInst]
+    lassign [clock_center [$iterm getInst]] x y
+    lassign [clock_center $driver] driver_x driver_y
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    puts [format "  %.3f ns %s at %.0f %.0f um, driven by %s %.0f um away" $offset [[$iterm getInst] getName] \
+      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$driver getName] \
+      [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]]
+  }
+}

@@ -164,6 +164,10 @@ set clock_layer_rc {
 # the reach. At 120 um, as after routing, one register of run 31's trial v4 found neither and stayed 0.457 ns off.
 set route_port_offset 0.30
 set route_port_reach 200
+# Every register comes within this offset of the mean for the shift mode. The global routes read run 33's
+# registers 0.095 ns nearer the mean than extraction did (1.111 against 1.206 ns), so the offset leaves
+# that and the repair stage's 0.9 ns some room.
+set route_shift_offset 0.75
 
 # Shift-mode port registers after routing
 # In shift mode the scan enable puts every register on a port path, within 1.2 ns of the mean (3% of the 40 ns
