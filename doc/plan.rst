@@ -76,7 +76,20 @@ the centroid of its registers, and below the taps and below every clock gate
 the tree builder makes local trees with leaf clusters of at most 8 sinks
 within 60 um. A clock gate is placed at the centroid of its registers before
 the trunk is laid, and a gate whose registers span more than 400 um or fall
-apart at a gap of more than 100 um is cloned, one clone to each cluster. The
+apart at a gap of more than 100 um is cloned, one clone to each cluster.
+
+No clock wire can cross an SRAM, because the macros block Metal1 to Metal4,
+and a sink whose two L-shaped paths from its driver both cross a macro is
+reached by a detour that the placement's wire estimate does not see. A tap
+group whose two halves would leave such registers from their centroid is
+therefore cut at the median across the short side instead, or along a macro
+edge that leaves each half at least 40% of the registers, and a tap that still
+has such registers stands at the sink position that leaves the fewest. A
+gate's registers are first cut along a macro edge where they lie on both sides
+of it. In run 34's tree 9 taps had 1,118 registers behind a macro, among them
+the correlator table's entry gate clones on both sides of the arrival stack,
+whose registers read up to 1.19 ns late on the extracted routes. With the cuts
+none has (run 36), and the taps clock 183 to 407 registers. The
 scan chains start and end on free-running flops, because a scan chain end is
 a port register in ``func``. ``clk_ring`` keeps a plain tree from the tree
 builder.
@@ -134,10 +147,24 @@ The tree builder adds dummy loads, cells with an input on a clock net and no
 output, so that sibling branches of its local trees drive the same load. Run
 28 had 787 of them, 648 on leaf nets (``sg13g2_inv_1`` to ``_8`` and
 ``sg13g2_buf_2`` and ``_8``) and 139 on inner nets of the local trees
-(``sg13g2_inv_1`` and ``sg13g2_buf_2``), with 0.85 mW of the clock group. They
-stay, because without them (``-dont_use_dummy_load``, run 31, trials v1b, v1c
-and v3b) the stage stopped in its second tap tuning on a missing object, which
-was not traced further.
+(``sg13g2_inv_1`` and ``sg13g2_buf_2``), with 0.85 mW of the clock group. The
+leaf loads even out sibling leaf buffers, which the stage's balancing by
+arrival does not do, because it works on the taps' means and on single
+registers. Without them (``-dont_use_dummy_load``, run 36, trial t12) more
+leaves stay at ``sg13g2_buf_1``, the balance stage left 27 clock nets with a
+register clock pin over 135 ps at the typical corner (1 with them) and moved
+168 registers for the shift mode (none with them), so they stay. The inner
+loads keep branches alive that a climbing gate has left. Without them the
+pruning that follows a climb removed tap stages that the tap tuning looks up,
+which stopped the stage in run 31. A climb that would leave a tap's chain
+without a load is now refused.
+
+The stage repairs timing in a session of its own (``flow/cts_repair.tcl``),
+with the tree's settings and shared procedures in ``flow/clock_tree.tcl``. The
+resizer lists the drivers once, in the tree builder's clock net repair, and
+the buffers that the script deletes afterwards stay on that list. In the
+tree's session ``repair_design`` then stopped on a deleted pin in trials of run
+36, while the same database repaired cleanly in a new session.
 
 The clock-tree stage judges wires by the placement, which cannot see where a
 route goes round a macro. No vertical layer crosses an SRAM, so a trunk
@@ -154,8 +181,12 @@ extraction. It then moves SRAM clock pins that arrive after their read
 registers, splits leaves whose register clock pins see more than 135 ps at the
 typical corner, and moves each port register that lies more than 0.3 ns from
 the mean to a clock net within 120 um that brings it nearest the mean, with a
-new global route after each pass. The routes are then dropped, and the
-global-route stage routes the design again.
+new global route after each pass. Before the port registers it reports every
+``clk_core`` register, for the shift mode, and moves late gates and then
+single registers to within 0.75 ns of the mean, which leaves room for the
+0.095 ns by which run 33's global routes read the registers nearer the mean
+than extraction did. The routes are then dropped, and the global-route stage
+routes the design again.
 
 .. list-table::
    :header-rows: 1
@@ -656,3 +687,7 @@ Every flop is a scan flop. There are sixteen chains: fifteen in ``clk_core``
 and one in ``clk_ring``. No chain crosses clocks, and no chain ends on a
 synchronizer's first stage. The chains are stitched by placement after global
 placement, and ``scan_out`` is low in functional operation.
+
+The formal checks behind the mutants that the testbench cannot catch
+(``tests/proofs``) run in CI (``make proofs``), each against its expected
+verdict, so that a change which breaks one of them fails CI.

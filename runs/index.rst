@@ -316,3 +316,12 @@ the 1.788 mm2 of macros.
      - 0
      - 0
      - 1.223 mm2 of standard cells (A)
+   * - `36 <36-clock-tree-sides.rst>`_
+     - 0f07b1c, run 34's placement, flow of 2b9a3a9
+     - Clock-tree trials with taps and gate clones on one side of a macro; t11 routed, stepping A's repair stage stopped on one SRAM clock pin at 258 ps at typical; every register 0.824 ns and port registers 0.321 ns from the mean before the stage (run 34: 1.206 and 0.435)
+     - +0.053 (A, after the stage's rounds)
+     - 0.00
+     - +0.050 (A), fast corner, repair stage's own figure
+     - 0
+     - 0 (router)
+     - as run 34

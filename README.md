@@ -39,6 +39,13 @@ which run 33 missed at 1.2097 ns, reads 0.904 ns in stepping A and 0.898 ns
 in stepping B against 1.2 ns. Release 1.4 is therefore `SIGNOFF OPEN`, not
 `SIGNOFF PASS`.
 
+After release 1.4 the clock-tree stage was reworked (run 36, commit
+2b9a3a9) and the survivor proofs joined CI; no release or sign-off has been
+run on that flow yet, and its repair stage stops on one SRAM clock pin (see
+the open items). `make signoff-release` runs the release bars
+(`signoff run --release`) on both steppings after `make signoff`; it has not
+been run on any release.
+
 Release 1.2 (8599e3c, run 22) remains the last release with `SIGNOFF PASS`.
 The tables below give run 34's figures. Release 1.4 changes four things
 against release 1.3 (run 28), with the RTL frozen:
@@ -269,7 +276,7 @@ in `$PDK_ROOT`, and the `signoff` command, which is the project's sign-off.
 | `make ci` | The test command: `signoff run signoff/mta.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, and the self-tests of the floorplan, CI and strict antenna checks |
 | `make place` | Synthesis, floorplan, scan replacement, power grid, global placement and scan stitching into `build/flow` |
 | `make ci-flow` | `make place` plus the CI checks, the floorplan check and the layout picture |
-| `make cts`, `make route`, `make eco`, `make final` | Clock trees with timing repair, the clock balance on global routes, global and detailed routing, the repair stage on the routed database, and the final database, netlist, DEF, GDS, layout picture and unit map |
+| `make cts`, `make route`, `make eco`, `make final` | Clock trees, then their timing repair in a session of its own, the clock balance on global routes, global and detailed routing, the repair stage on the routed database, and the final database, netlist, DEF, GDS, layout picture and unit map |
 | `make power-sources` | Writes the IR feed points of `signoff/mta.power.toml` from the final database |
 | `make views` | Hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
 | `make signoff` | Rebuilds both steppings to their GDS and views and writes the IR feed points, then runs, side by side, `signoff run signoff/mta.toml` with the project's own checks on stepping A (scan flush through every chain on the final netlist, reset from an unknown start, hold-buffer share, no TopMetal2 shape, strict antenna deck, the CAN gating lockstep check, the clock power breakdown) and the same for stepping B (`make signoff-b`) |
@@ -277,7 +284,8 @@ in `$PDK_ROOT`, and the `signoff` command, which is the project's sign-off.
 | `make can-gating-lockstep` | The CAN receivers with their clock gates beside the receivers before the gates (commit 1928f8b) in Verilator, 20 million cycles, every output and the signals between the submodules compared in each cycle; `make can-gating-lockstep-selftest` breaks one enable term in each of four copies and expects each to fail |
 | `make strict-antenna GDS=... ANTENNA_DB=...` | The stricter copy of the kit's antenna deck, derived at run time in `build/scripts`, on a final GDS: fails on a gate over 220 and lists those between 200 and 220 by instance and pin (`scripts/strict_antenna.sh`) |
 | `make eco-b`, `make views-b`, `make signoff-b` | Stepping B: the repair stage with `constraints/stepping_b.sdc` on stepping A's final database into `build/flow/b`, with stepping A's clock wires held, its views, and `signoff run signoff/mta_b.toml` with the own checks on its layout, including `make eco-changes` (no flop or SRAM moved, touched instances within 5%) and `make clock-wiring` (every clock net with stepping A's pins, wire segments and vias; `make clock-wiring-selftest` removes one wire and moves one pin and expects both to fail) |
-| `tests/proofs/run_proofs.sh` | The formal checks of the surviving mutants, each against its expected verdict (SBY) |
+| `make proofs` | The formal checks of the surviving mutants, each against its expected verdict (SBY, `tests/proofs/run_proofs.sh`); part of `make ci` |
+| `make signoff-release` | After `make signoff`: `signoff run --release` on both steppings' databases, side by side, into `build/signoff/release_a` and `build/signoff/release_b` |
 | `make stepping-b-preview` | Pins over 0.8 ns and hold endpoints that 60 ps of uncertainty breaks, on stepping A's final database |
 | `make signoff-selftest` | Shows each of the project's own checks failing on a bad input (the strict antenna check on written reports: one gate over 220, a report without the cumulative rules, a cut-off report and a missing one) |
 | `make unit-cells` | Cell count of each unit |
@@ -310,30 +318,32 @@ inputs changes.
   own proof, so the project's proofs do not change its count. The new runs
   `reset_ports` and `channel_enable` stand under `[[extra_bench]]`, because
   design.json holds the 12 runs that the design check allows, and an extra
-  bench does not count at a release.
+  bench does not count at a release. The survivor proofs now run in CI
+  (`make proofs`), each against its expected verdict. The bench work to fold
+  the long-interval check into one of the 12 runs has not landed.
 - Stepping B keeps every clock wire of stepping A (`make clock-wiring`,
   `CLOCK WIRING PASS` in run 34), but its worst clock pin slew still rises
   from 134.8 ps to 142.5 ps at the typical corner, because data wires beside
   the held clock wires change their coupling (run 32). It stays under 150 ps.
-- The port registers read 0.435 ns from the mean on the extracted routes
-  before the repair stage, one register over the target of 0.35 ns, in runs
-  33 and 34; the repair stage found no better net for it, and sign-off reads
-  0.279 ns after the stage. The clock balance stage on global routes (run 31)
-  and the tree that lays the trunk's kept round again are the attempts so
-  far. A trunk model fitted to the extraction (run 29) left one port register
-  0.61 ns off that the balance could not move (run 31, trial v3a), so the
-  flow keeps the model fitted to the estimate. Laying the trunk's legs
-  through columns free of macros raised the mean insertion from 3.29 to
-  4.30 ns (trial v1c) and was not kept.
-- The clock-tree stage clusters the correlator table's entry gate clones into
-  clock nets that cross the arrival stack (up to 450 um from their driver),
-  and neither it nor the balance stage measures registers that are not port
-  registers in the functional mode. The repair stage after routing makes up
-  for it with 5 gate and 126 register moves and 32 new clock buffers (run
-  34), which cost stepping A setup slack (+0.016 ns, run 33: +0.060 ns).
-- The tree builder's 787 dummy loads (0.85 mW) stay: without them the
-  clock-tree stage stopped in its second tap tuning on a missing object
-  (run 31), which was not traced further. Clock gate and buffer inputs reach
+- The flow at commit 2b9a3a9 builds a new clock tree (run 36) that keeps
+  each tap's and each gate clone's registers on one side of a macro, repairs
+  the tree's timing in a session of its own, and checks every register for
+  the shift mode on the global routes. On run 34's placement it brought every
+  `clk_core` register from 1.206 to 0.824 ns from the mean and the port
+  registers from 0.435 to 0.321 ns on the extracted routes before the repair
+  stage, which then moved no gate and no register for the shift mode, and
+  setup after the stage's rounds went from +0.016 to +0.053 ns. The repair
+  stage then stops on its own clock pin slew check: the read clock pin of
+  `u_id_map.u_map_way3` reaches 258 ps at the typical corner against 150 ps.
+  Until that is mended `make cts` onward at this commit does not reach a
+  final database; releases 1.2 to 1.4 are built at their own commits and are
+  not affected. No sign-off ran on the new tree.
+- The tree builder's 787 dummy loads (0.85 mW) stay. Without them the stage
+  stopped because the pruning after a gate's climb removed tap stages (now
+  refused), and on the balance stage's global routes 27 clock nets had a
+  register clock pin over 135 ps at the typical corner and 168 registers
+  needed moves for the shift mode, against 1 and none with them (run 36,
+  trial t12). Clock gate and buffer inputs reach
   377 and 342 ps at the typical corner in run 28's stepping A; sign-off's
   clock pin figure counts register and SRAM clock pins only (131.8 ps).
 - The tap chains reach one delay only within 0.24 to 0.27 ns (runs 28 and
