@@ -674,6 +674,22 @@ proc pin_arrival {name} {
 # A pin that the extracted tree clocks later than its earliest read register moves to a clock net within
 # reach that arrives ahead of that register, so that the read keeps the margin that the tree was built for.
 # The net must hang from the same clock port with no clock gate above it, as the SRAM's own net does.
+# Tell whether a wire between two points must go round a macro
+# No clock wire crosses an SRAM, so a pin whose two L-shaped paths from a driver both cross a macro is reached by a detour.
+proc clock_run_blocked {axis at from to} {
+  if {$from > $to} { lassign [list $to $from] from to }
+  foreach inst [find_macros] {
+    set box [$inst getBBox]
+    if {$axis == 0 && $at > [$box yMin] && $at < [$box yMax] && $to > [$box xMin] && $from < [$box xMax]} { return 1 }
+    if {$axis == 1 && $at > [$box xMin] && $at < [$box xMax] && $to > [$box yMin] && $from < [$box yMax]} { return 1 }
+  }
+  return 0
+}
+proc clock_detoured {x1 y1 x2 y2} {
+  if {![clock_run_blocked 0 $y1 $x1 $x2] && ![clock_run_blocked 1 $x2 $y1 $y2]} { return 0 }
+  return [expr {[clock_run_blocked 1 $x1 $y1 $y2] || [clock_run_blocked 0 $y2 $x1 $x2]}]
+}
+
 proc lead_sram_clocks {lead reach} {
   global block dbu sram_clock_pin_names
   sta::worst_slack_cmd max
@@ -725,6 +741,8 @@ proc lead_sram_clocks {lead reach} {
         if {abs($x - $pin_x) + abs($y - $pin_y) > $reach * $dbu} continue
         if {$time > $target || $net eq [$clock_pin getNet]} continue
         if {[clock_net_root $net] ne $root} continue
+        # A driver behind a macro put 258 ps on a map way's clock pin at typical (run 36).
+        if {[clock_detoured $x $y $pin_x $pin_y]} continue
         if {$best eq "" || $time > [lindex $best 3]} { set best $candidate }
       }
       if {$best eq ""} {

@@ -212,6 +212,16 @@ clock nets of taps 21 and 23 beside the map column, and the SRAM pin's net is
 the first place to look. With the stage stopped, no final database, no
 sign-off and no stepping B were made from this tree.
 
+The clock balance had moved that pin (``u_id_map.u_map_way3.u_macro/A_CLK``)
+to ``clknet_4_8__leaf_clock_tap_15_stage_2_net_regs``, whose driver stands at
+y 1418 um on the far side of ``u_map_way0`` from the pin at y 1142 um, so the
+wire goes round the macro. The SRAM clock lead now skips a net whose driver
+is behind a macro from the pin (commit after 42f4022). On t11's tree (trial
+t13) the pin then finds no net in reach and stays at 3.406 ns against 3.188 ns
+for its earliest read register, and the balance ends with the port registers
+at 0.274 ns (0 over 0.30) and every register at 0.708 ns on the global routes.
+T13's routing and repair stage had not finished when this record was written.
+
 .. image:: 36-routed.png
 
 Not checked
