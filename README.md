@@ -40,9 +40,9 @@ in stepping B against 1.2 ns. Release 1.4 is therefore `SIGNOFF OPEN`, not
 `SIGNOFF PASS`.
 
 After release 1.4 the clock-tree stage was reworked (run 36, commit
-2b9a3a9) and the survivor proofs joined CI; no release or sign-off has been
-run on that flow yet, and its repair stage stops on one SRAM clock pin (see
-the open items). `make signoff-release` runs the release bars
+2b9a3a9, 266dc97) and the survivor proofs joined CI; no release or sign-off
+has been run on that flow yet, and its repair stage has not yet run to the
+end on the new tree (see the open items). `make signoff-release` runs the release bars
 (`signoff run --release`) on both steppings after `make signoff`; it has not
 been run on any release.
 
@@ -333,11 +333,15 @@ inputs changes.
   registers from 0.435 to 0.321 ns on the extracted routes before the repair
   stage, which then moved no gate and no register for the shift mode, and
   setup after the stage's rounds went from +0.016 to +0.053 ns. The repair
-  stage then stops on its own clock pin slew check: the read clock pin of
-  `u_id_map.u_map_way3` reaches 258 ps at the typical corner against 150 ps.
-  Until that is mended `make cts` onward at this commit does not reach a
-  final database; releases 1.2 to 1.4 are built at their own commits and are
-  not affected. No sign-off ran on the new tree.
+  stage then stopped on its own clock pin slew check: the clock balance had
+  put the read clock pin of `u_id_map.u_map_way3` on a net whose driver stands
+  behind `u_map_way0`, 258 ps at the typical corner against 150 ps. The SRAM
+  clock lead now skips such nets (commit 266dc97); on the same tree the pin
+  then stays 0.218 ns later than its earliest read register on the global
+  routes, against the plan's rule that it is never later. That change has
+  been run only through the clock balance, so whether the flow now reaches a
+  final database is open. Releases 1.2 to 1.4 are built at their own commits
+  and are not affected. No sign-off ran on the new tree.
 - The tree builder's 787 dummy loads (0.85 mW) stay. Without them the stage
   stopped because the pruning after a gate's climb removed tap stages (now
   refused), and on the balance stage's global routes 27 clock nets had a
