@@ -220,7 +220,21 @@ is behind a macro from the pin (commit after 42f4022). On t11's tree (trial
 t13) the pin then finds no net in reach and stays at 3.406 ns against 3.188 ns
 for its earliest read register, and the balance ends with the port registers
 at 0.274 ns (0 over 0.30) and every register at 0.708 ns on the global routes.
-T13's routing and repair stage had not finished when this record was written.
+T13 was then routed at 8 threads and stepping A's repair stage ran to its
+end::
+
+   eco: clk_core port registers 302, offset from the mean arrival slow 0.331 ns (0 over 0.35), typ 0.229 ns (0 over 0.35), fast 0.190 ns (0 over 0.35)
+   eco: clk_core registers 10033, offset from the mean arrival slow 0.832 ns (0 over 0.90), typ 0.515 ns (0 over 0.90), fast 0.330 ns (0 over 0.90)
+   eco: clock gates moved for the shift mode: 0
+   eco: registers moved for the shift mode: 0
+   eco: after round 2: worst setup 0.063 ns, worst hold 0.050 ns, 0 pins over transition or capacitance limits, 0 over the constraints
+   eco: after repair: clock pin slew at typical worst 132.6 ps at u_event_arbiter.data[18]$_DFF_P_/CLK, 0 of 10163 pins over 150 ps
+
+Before the stage every register read 0.832 ns and the port registers 0.331 ns
+from the mean, the stage moved no gate, no register and no SRAM clock pin,
+and setup after it is +0.063 ns (run 34: +0.016 ns). These are the stage's
+own figures, not sign-off's. No final database, sign-off or stepping B was
+made from t13.
 
 .. image:: 36-routed.png
 
@@ -230,7 +244,7 @@ Not checked
 The trials judged each variant at the clock-tree stage and on the global
 routes of the clock balance. Only t11 was routed in detail, and its repair
 stage stopped on the clock pin slew of one SRAM, so setup slack after the
-stage (+0.053 ns) stays short of the +0.060 ns aimed at and is not a
-sign-off figure. Neither stepping was signed off on this tree, stepping B was
-not run, and ``runs/signoff.csv`` was not renewed. The flow at commit 2b9a3a9
-stops there in the same way until that pin is mended.
+stage (+0.053 ns) stays short of the +0.060 ns aimed at. With the SRAM clock
+lead change (t13) the stage ran to its end at +0.063 ns, by its own figures. Neither stepping was signed off on this tree, stepping B was
+not run, and ``runs/signoff.csv`` was not renewed. Only t13's repair stage ran
+with the change.

@@ -41,8 +41,7 @@ in stepping B against 1.2 ns. Release 1.4 is therefore `SIGNOFF OPEN`, not
 
 After release 1.4 the clock-tree stage was reworked (run 36, commit
 2b9a3a9, 266dc97) and the survivor proofs joined CI; no release or sign-off
-has been run on that flow yet, and its repair stage has not yet run to the
-end on the new tree (see the open items). `make signoff-release` runs the release bars
+has been run on that flow yet (see the open items). `make signoff-release` runs the release bars
 (`signoff run --release`) on both steppings after `make signoff`; it has not
 been run on any release.
 
@@ -338,9 +337,11 @@ inputs changes.
   behind `u_map_way0`, 258 ps at the typical corner against 150 ps. The SRAM
   clock lead now skips such nets (commit 266dc97); on the same tree the pin
   then stays 0.218 ns later than its earliest read register on the global
-  routes, against the plan's rule that it is never later. That change has
-  been run only through the clock balance, so whether the flow now reaches a
-  final database is open. Releases 1.2 to 1.4 are built at their own commits
+  routes, against the plan's rule that it is never later. With it, the
+  repair stage on the same tree ran to its end (run 36, trial t13): every
+  register 0.832 ns and the port registers 0.331 ns from the mean before it,
+  no clock move, setup +0.063 ns after it and the worst clock pin 132.6 ps at
+  typical, by the stage's own figures. No final database or sign-off was made. Releases 1.2 to 1.4 are built at their own commits
   and are not affected. No sign-off ran on the new tree.
 - The tree builder's 787 dummy loads (0.85 mW) stay. Without them the stage
   stopped because the pruning after a gate's climb removed tap stages (now
