@@ -227,12 +227,17 @@ ci-checks-selftest: place
 proofs:
 	tests/proofs/run_proofs.sh build/proofs
 
+# Sign-off checks that need only the sources
+# The long interval in the deadline run makes the mutant check the longest step of CI, so it runs beside the flow.
+.PHONY: ci-sources
+ci-sources:
+	signoff run signoff/mta.toml --only lock,design,bench,coverage,mutants -j 8
+
 # Continuous integration: the sign-off command on the sources, the flow through
 # global placement with its checks and the survivor proofs, early sign-off on the
 # placed database, and the floorplan, CI and strict antenna checks seen to fail on bad inputs
 ci:
-	signoff run signoff/mta.toml --only lock,design,bench,coverage,mutants -j 8
-	$(MAKE) -j2 --output-sync=target ci-flow proofs
+	$(MAKE) -j3 --output-sync=target ci-sources ci-flow proofs
 	signoff run signoff/mta.toml --early $(BUILD_DIR)/placed.odb -j 8
 	$(MAKE) check-floorplan-selftest ci-checks-selftest strict-antenna-selftest
 	@echo "ci: 7 passed, 0 failed"

@@ -316,6 +316,15 @@ the 1.788 mm2 of macros.
      - 0
      - 0
      - 1.223 mm2 of standard cells (A)
+   * - `35 <35-bench-profile.rst>`_
+     - 0f07b1c, bench only
+     - Profile of the long idle stretch; queues waited on with event controls; the long-interval check at the end of ``deadline``, which catches survivor 8: mutants 26 of 30 by the design's own bench, twelve runs 41 to 43 s
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - as run 34
    * - `36 <36-clock-tree-sides.rst>`_
      - 0f07b1c, run 34's placement, flow of 2b9a3a9
      - Clock-tree trials with taps and gate clones on one side of a macro; t11 routed, stepping A's repair stage stopped on one SRAM clock pin at 258 ps at typical; every register 0.824 ns and port registers 0.321 ns from the mean before the stage (run 34: 1.206 and 0.435)

@@ -123,6 +123,9 @@ module mta_tb;
     real jump_ns;
   } can_job_t;
 
+  // Every push to a channel queue also changes can_pending, so the servers and the runs wait on that
+  // count. Verilator resumes a process in a wait statement in every evaluation pass until its
+  // condition holds, while an event control wakes it only when the variable changes.
   can_job_t can_jobs[16][$];
   int can_pending = 0;
 
@@ -150,7 +153,8 @@ module mta_tb;
         bit [7:0] data[64];
         realtime delimiter;
         real sample;
-        wait (can_jobs[c].size() > 0);
+        while (can_jobs[c].size() == 0)
+          @(can_pending);
         job = can_jobs[c][0];
         if (job.delay_ns > 0.0)
           #(job.delay_ns);
@@ -389,7 +393,8 @@ module mta_tb;
   initial begin
     forever begin
       ring_job_t job;
-      wait (ring_jobs.size() > 0);
+      while (ring_jobs.size() == 0)
+        @(ring_issued);
       job = ring_jobs[0];
       ring_at = 0;
       u_ring.pause(ring_gap);
@@ -669,7 +674,8 @@ module mta_tb;
     sync();
     u_pdu.beats.delete();
     u_pdu.wait_idle();
-    wait (can_pending == 0);
+    while (can_pending != 0)
+      @(can_pending);
     lowest = lowest_window();
     $display("FIGURE accepted_events_per_1000_cycles %0d", lowest);
     if (lowest < 875)
@@ -1068,7 +1074,8 @@ module mta_tb;
 
   initial begin
     forever begin
-      wait (map_traffic && map_placed > 2);
+      while (!map_traffic || map_placed <= 2)
+        @(map_traffic or map_placed);
       begin
         bit [34:0] key;
         key = map_keys[$urandom_range(map_placed - 2)];
@@ -1109,7 +1116,7 @@ module mta_tb;
       read(COUNTS + 14'(k), data);
   endtask
 
-  // run 6: deadline edges, a full CAN merge and missing reports
+  // run 6: deadline edges, a full CAN merge, missing reports and the long interval
   task automatic run_deadline();
     bit [31:0] data;
     longint at[$];
@@ -1136,7 +1143,8 @@ module mta_tb;
     // exactly P + T and P + T + 1 while the second frames end
     beats_at('{route_id(10), route_id(10), route_id(10), route_id(10), route_id(10)}, '{0, 250, 251, 250, 1}, at);
     beats_at('{route_id(11), route_id(11), route_id(11), route_id(11)}, '{0, 1000, 1001, 999}, at);
-    wait (can_pending == 0);
+    while (can_pending != 0)
+      @(can_pending);
     beats_at('{route_id(10), route_id(10)}, '{0, 251}, at);
 
     // the missing entry is reported once per episode
@@ -1151,6 +1159,9 @@ module mta_tb;
     end
     for (int c = 0; c < 16; c++)
       read(CAN_STATUS + 14'(c), data);
+
+    // the long interval on a free entry closes the run
+    long_interval(7);
   endtask
 
   // run 7: back-pressure until records are dropped
@@ -1265,7 +1276,8 @@ module mta_tb;
     core_reset(24, 3.1);
     released = cycle();
     u_pdu.send(beat(1'b0, 1'b0, route_id(1)), 0);
-    wait (pdu_ready === 1'b1);
+    while (pdu_ready !== 1'b1)
+      @(pdu_ready);
     if (cycle() - released < 512)
       error($sformatf("pdu_ready rose %0d cycles after the core reset ended", cycle() - released));
     begin
@@ -1517,7 +1529,8 @@ module mta_tb;
       can_frame(6, 1'b1, 29'(11'h126), 1'b0, 1'b0, 1'b0, 4'(i), 0);
     end
     can_frame(7, 1'b1, 29'h123456E, 1'b1, 1'b1, 1'b0, 4'd15, 0);
-    wait (can_pending == 0);
+    while (can_pending != 0)
+      @(can_pending);
     cycles(300);
     write(CONTROL, 32'h2);
     sync();
@@ -1637,7 +1650,8 @@ module mta_tb;
       can_pending++;
       can_jobs[c].push_back(job);
     end
-    wait (can_pending == 0);
+    while (can_pending != 0)
+      @(can_pending);
     for (int c = 0; c < 16; c++)
       can_timing(c, 1'b1, nominal[c % 4], data_phase[c % 4]);
     sync();
@@ -1650,7 +1664,8 @@ module mta_tb;
         can_pending++;
         can_jobs[c].push_back(can_format((c + k) % CAN_FORMATS, c));
       end
-    wait (can_pending == 0);
+    while (can_pending != 0)
+      @(can_pending);
     cycles(200);
     can_status_check();
     read(MAP_MISSES, data);
@@ -1669,7 +1684,8 @@ module mta_tb;
     can_frame(0, 1'b0, 29'h7E1, 1'b0, 1'b0, 1'b0, 4'd1, ERROR_NONE);
     for (int i = 0; i < 1200; i++)
       u_pdu.send(beat(1'b0, 1'b0, 29'h7E1), 0);
-    wait (can_pending == 0);
+    while (can_pending != 0)
+      @(can_pending);
     u_pdu.wait_idle();
     cycles(100);
     read(COUNTS + 14'd340, data);
@@ -1690,7 +1706,8 @@ module mta_tb;
       can_frame(c, 1'b1, 29'h1234567 + 29'(c), 1'b0, 1'b0, 1'b0, 4'd8, ERROR_NONE);
       can_frame(c, 1'b0, 29'(11'h120 + c), 1'b1, 1'b1, 1'b0, 4'd9, ERROR_NONE);
     end
-    wait (can_pending == 0);
+    while (can_pending != 0)
+      @(can_pending);
     for (int c = 0; c < 16; c++)
       can_clock_error[c] = 0.0;
 
@@ -1705,7 +1722,8 @@ module mta_tb;
       can_frame(c, 1'b0, 29'(11'h120 + c), 1'b0, 1'b0, 1'b0, 4'(c % 9), ERROR_NONE);
       can_frame(c, 1'b1, 29'h1234567 + 29'(c), 1'b1, 1'b0, 1'b0, 4'd6, ERROR_NONE);
     end
-    wait (can_pending == 0);
+    while (can_pending != 0)
+      @(can_pending);
     can_dominant_delay_ns = 0.0;
     can_status_check();
 
@@ -1721,7 +1739,8 @@ module mta_tb;
       can_frame(c, 1'b0, 29'(11'h120 + c), 1'b0, 1'b0, 1'b0, 4'd8, ERROR_NONE);
       can_frame(c, 1'b1, 29'h1234567 + 29'(c), 1'b1, 1'b1, 1'b0, 4'd9, ERROR_NONE);
     end
-    wait (can_pending == 0);
+    while (can_pending != 0)
+      @(can_pending);
     cycles(200);
     for (int c = 0; c < 16; c++)
       read_expect(CAN_STATUS + 14'(c), 32'h0000_0002, '1);
@@ -1746,7 +1765,8 @@ module mta_tb;
       can_pending++;
       can_jobs[c].push_back('{1'b0, 29'h7E2, 1'b0, 1'b0, 1'b1, 4'd0, ERROR_NONE, (c == 0) ? 40.0 : 0.0, 1'b0, -1, 0.0});
     end
-    wait (can_pending == 0);
+    while (can_pending != 0)
+      @(can_pending);
     cycles(100);
     @(negedge clk_core);
     if (u_model.external.size() != 1 || u_model.external[0].word[63:52] != {3'd4, 9'd342} ||
@@ -1775,7 +1795,8 @@ module mta_tb;
 
     // Meanwhile, beats of one entry at exactly P + T and at P + T + 1, far apart.
     fork
-      wait (can_pending == 0);
+      while (can_pending != 0)
+        @(can_pending);
       begin
         longint at[$];
         beats_at('{29'h5A5A, 29'h5A5A, 29'h5A5A}, '{0, 80000, 80001}, at);
@@ -1894,7 +1915,8 @@ module mta_tb;
         can_jobs[c].push_back(can_job(c, ide[c], 1'b1, brs[c], 1'b0, 3, ERROR_NONE));
       end
     end
-    wait (can_pending == 0);
+    while (can_pending != 0)
+      @(can_pending);
     cycles(300);
     $display("%0d hard sync: frames sent", cycle());
 
@@ -2104,10 +2126,12 @@ module mta_tb;
     #(delay_ns);
     channel_enable(channel, 1'b0, timing);
     check_on_bus(channel, "the disabling write");
-    wait (can_jobs[channel].size() == 0);
+    while (can_jobs[channel].size() != 0)
+      @(can_pending);
     channel_enable(channel, 1'b1, timing);
     frame_after_wait(channel, 1'b1, remote_id(channel), 1'b0, 1'b1, 15 - channel % 9);
-    wait (can_jobs[channel].size() == 0);
+    while (can_jobs[channel].size() != 0)
+      @(can_pending);
 
     // disabled in bus idle, enabled in mid-frame
     channel_enable(channel, 1'b0, timing);
@@ -2116,7 +2140,8 @@ module mta_tb;
     channel_enable(channel, 1'b1, timing);
     check_on_bus(channel, "the enabling write");
     frame_after_wait(channel, 1'b0, 29'(11'h120 + channel), 1'b0, 1'b1, channel % 9);
-    wait (can_jobs[channel].size() == 0);
+    while (can_jobs[channel].size() != 0)
+      @(can_pending);
 
     // disabled and enabled again within one frame
     frame_dropped(channel, 8);
@@ -2126,7 +2151,8 @@ module mta_tb;
     check_on_bus(channel, "the enabling write");
     frame_after_wait(channel, 1'b0, 29'(11'h120 + channel), 1'b1, 1'b0, 9 + channel % 3);
     frame_after_wait(channel, 1'b1, remote_id(channel), 1'b0, 1'b1, channel % 4);
-    wait (can_jobs[channel].size() == 0);
+    while (can_jobs[channel].size() != 0)
+      @(can_pending);
   endtask
 
   function automatic real cut_delay(input int channel);
@@ -2176,22 +2202,19 @@ module mta_tb;
   // That takes about 26 ms of simulated time.
   localparam longint LONG_STAMP = (longint'(3) << 20) + 64;
 
-  // run 15: one interval of over three million cycles, outside the sign-off runs for its length
-  task automatic run_long_interval();
+  task automatic long_interval(input int entry);
     bit [31:0] data;
     longint at[$];
     longint first;
     longint interval;
     int expected;
-    u_model.strict_order = 1;
-    bring_up();
 
     // quiet every unit that the interval does not need
     write(CONTROL, 32'h0);
     for (int c = 0; c < 16; c++)
       write(CAN_NOMINAL + 14'(c), 32'h0024_9380);
-    map_place(map_key(5'd16, 1'b0, 29'h4C0), 7);
-    entry_setup(7, 0, 0, 1);
+    map_place(map_key(5'd16, 1'b0, 29'h4C0), entry);
+    entry_setup(entry, 0, 0, 1);
     sync();
 
     // first beat, then the second at the chosen stamp
@@ -2224,11 +2247,18 @@ module mta_tb;
 
     // J is the deviation over 128, below the limit of 0x7FFF
     expected = int'(interval / 128);
-    read(JITTER + 14'd7, data);
+    read(JITTER + 14'(entry), data);
     $display("%0d jitter %08h after an interval of %0d cycles, J %0d", cycle(), data, interval, expected);
     if (data != {16'(expected), 16'(expected)})
       error($sformatf("jitter %08h, expected J %0d as minimum and maximum", data, expected));
-    read_expect(COUNTS + 14'd7, 32'h0000_0001, '1);
+    read_expect(COUNTS + 14'(entry), 32'h0000_0001, '1);
+  endtask
+
+  // run 15: the long interval alone
+  task automatic run_long_interval();
+    u_model.strict_order = 1;
+    bring_up();
+    long_interval(7);
   endtask
 
   // watchdog
@@ -2240,7 +2270,7 @@ module mta_tb;
       limit_us = 5000.0;
     if (name == "channel_enable")
       limit_us = 3000.0;
-    if (name == "long_interval")
+    if (name == "long_interval" || name == "deadline")
       limit_us = 30000.0;
     void'($value$plusargs("limit_us=%f", limit_us));
     #(limit_us * 1000.0);

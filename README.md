@@ -45,6 +45,13 @@ has been run on that flow yet (see the open items). `make signoff-release` runs 
 (`signoff run --release`) on both steppings after `make signoff`; it has not
 been run on any release.
 
+Run 35 moved the long-interval check to the end of the sign-off run
+`deadline` and made the bench's long idle stretch cheaper, so the mutant
+check catches 26 of 30 mutants over all modules and 17 of 20 in control logic
+by the design's own bench, and `signoff/pending` is empty. The twelve runs
+now take 41 to 43 s together on a loaded machine (11.8 s before). No full
+sign-off has run with this bench yet.
+
 Release 1.2 (8599e3c, run 22) remains the last release with `SIGNOFF PASS`.
 The tables below give run 34's figures. Release 1.4 changes four things
 against release 1.3 (run 28), with the RTL frozen:
@@ -187,8 +194,8 @@ rounds and stopped once no pin was over 0.8 ns (run 34).
 | DRC, LVS | clean | clean | clean |
 | Size | about 32,000 cells, 14 SRAMs | 51,220 logic cells (106,334 out of synthesis with ABC's buffers), 74,642 placed; 14 SRAMs | 50,908 logic cells |
 | Correlator depth | 16 to 28 | 16 (run 02) | 16 |
-| Bench coverage | 90% of lines and branches | 99.25% of lines, 98.64% of branches | the same |
-| Mutants | 26 of 30, 14 of 20 in control logic | 25 of 30, 17 of 20 in control logic: open on its pending row | 26 of 30, 18 of 20 |
+| Bench coverage | 90% of lines and branches | 99.25% of lines, 98.64% of branches; with run 35's bench 99.2% and 98.4% by the design's own runs | the same |
+| Mutants | 26 of 30, 14 of 20 in control logic | 25 of 30, 17 of 20 in control logic: open on its pending row; with run 35's bench 26 of 30 and 17 of 20 (mutant check alone) | 26 of 30, 18 of 20 |
 
 | Target (specification), stepping B: 60 ps hold, 0.8 ns transition | Required | Run 34 (release 1.4) | Release 1.2 (run 22) |
 |---|---|---|---|
@@ -303,23 +310,25 @@ inputs changes.
 
 ## Open items
 
-- Release 1.4, like 1.3, is `SIGNOFF OPEN`, not `SIGNOFF PASS`: the mutant check
-  catches 25 of 30 mutants over all modules against the bar of 26, so
-  `mta*:mutants:all` stands in `signoff/pending`. Run 30 tried a new test for
-  each survivor. Survivor 3 is equal by structure and survivor 18 (a
-  receiver's tick gate held open) changes no port, both by k-induction in
-  `tests/proofs/`. Survivor 0 changes a port only after a reset pulse that
-  meets no clock edge, which the specification's reset length excludes.
-  Survivor 8 first differs at an interval of 3 x 2^20 cycles; the run
-  `long_interval` catches it but takes 38.7 s alone, against the 40 s that
-  all runs together may take, so it is not a sign-off run. Survivor 4 needs
-  2^34 cycles of the time base. The mutant check replaces a mutant only by its
-  own proof, so the project's proofs do not change its count. The new runs
-  `reset_ports` and `channel_enable` stand under `[[extra_bench]]`, because
-  design.json holds the 12 runs that the design check allows, and an extra
-  bench does not count at a release. The survivor proofs now run in CI
-  (`make proofs`), each against its expected verdict. The bench work to fold
-  the long-interval check into one of the 12 runs has not landed.
+- Release 1.4, like 1.3, is `SIGNOFF OPEN`, not `SIGNOFF PASS`: its bench
+  caught 25 of 30 mutants over all modules against the bar of 26. Run 35
+  moved the long-interval check, which catches survivor 8, to the end of the
+  sign-off run `deadline`; the mutant check then catches 26 of 30, and
+  `signoff/pending` is empty. The price is time: the twelve runs take 41 to
+  43 s together on a loaded machine, over the 40 s that the sign-off command
+  advises and over the 30 s aimed at, because the check needs 3 x 2^20
+  cycles of the time base and the design alone takes 27.0 s to simulate them
+  (run 35's profile). The gate-level check (534 s) and the mutant check
+  (997 s at 3 jobs) passed with it and no time-out; they have not yet run
+  inside a full `make signoff`. The remaining survivors have their reasons
+  in run 30: survivor 3 is equal by structure and survivor 18 (a receiver's
+  tick gate held open) changes no port, both by k-induction in
+  `tests/proofs/`; survivor 0 changes a port only after a reset pulse that
+  meets no clock edge, which the specification's reset length excludes;
+  survivor 4 needs 2^34 cycles of the time base. The runs `reset_ports` and
+  `channel_enable` stay under `[[extra_bench]]`, which does not count at a
+  release. The survivor proofs run in CI (`make proofs`), each against its
+  expected verdict.
 - Stepping B keeps every clock wire of stepping A (`make clock-wiring`,
   `CLOCK WIRING PASS` in run 34), but its worst clock pin slew still rises
   from 134.8 ps to 142.5 ps at the typical corner, because data wires beside
