@@ -402,6 +402,8 @@ inputs changes.
   from random starts are gate-level only.
 - The block is about 50,000 logic cells at the smallest accepted correlator
   depth, against the 32,000 planned; the plan gives the reasons by unit.
-- CI took 21 minutes in a fresh clone with an empty home (commit 32ff75a,
-  "ci: 6 passed, 0 failed", with the mutant check open on its pending row),
-  most of it in the mutants and the flow through global placement.
+- CI took 17 min 09 s in a fresh clone with an empty home (commit 27af454,
+  "ci: 7 passed, 0 failed", the mutant check passing at 26 of 30 with no
+  pending row), while a flow run took 8 threads beside it. The sign-off
+  checks on the sources run beside the flow through global placement and the
+  proofs; the mutant check is the longest of them (609 s).
