@@ -688,6 +688,16 @@ and one in ``clk_ring``. No chain crosses clocks, and no chain ends on a
 synchronizer's first stage. The chains are stitched by placement after global
 placement, and ``scan_out`` is low in functional operation.
 
+The testbench has twelve sign-off runs. The ``deadline`` run ends with one
+interval of about 3.1 million cycles on a free entry, stamped just above
+3 x 2^20 cycles of the time base, because the upper jitter limit's carry-save
+adder has a carry term that no earlier stamp reaches. That stretch takes
+about 32 s of the twelve runs' 41 to 43 s on a loaded machine. During it the
+bench disables the CAN channels and the deadline scan through their
+registers and waits in long delays, and the bench's queue servers wait on
+event controls, because Verilator resumes a process that waits on a
+condition in every evaluation pass.
+
 The formal checks behind the mutants that the testbench cannot catch
 (``tests/proofs``) run in CI (``make proofs``), each against its expected
 verdict, so that a change which breaks one of them fails CI.
