@@ -47,7 +47,14 @@ the PDU inputs may arrive up to 2.9 ns after the clock edge, and the event
 outputs must be captured 3.3 ns before it. Drive every input with at least the
 strength of ``sg13g2_buf_2``, and keep each output's load near 10 fF.
 
-The top's clock tree must allow for the block's insertion delay. In release
+The top's clock tree must allow for the block's insertion delay, which moved
+with the clock tree of run 36. In run 37, a trial build of that tree from a
+fresh clone, stepping A's ``clk_core`` registers see the clock a mean 2.74 ns
+after the ``clk_core`` pin at the slow corner, 1.75 ns at the typical corner
+and 1.18 ns at the fast corner, and its ``clk_ring`` registers 1.38, 0.85 and
+0.54 ns after the ``clk_ring`` pin. Stepping B's are 2.74, 1.75 and 1.18 ns
+for ``clk_core`` and 1.46, 0.89 and 0.56 ns for ``clk_ring``. No release has
+been made from that tree yet. In release
 1.4 (run 34) stepping A's ``clk_core`` registers see the clock a mean 3.06 ns
 after the ``clk_core`` pin at the slow corner, 1.95 ns at the typical corner
 and 1.31 ns at the fast corner, and its ``clk_ring`` registers 1.45, 0.90 and

@@ -334,3 +334,12 @@ the 1.788 mm2 of macros.
      - 0
      - 0 (router)
      - as run 34
+   * - `37 <37-release-1.5-trial.rst>`_
+     - 0f07b1c, flow of 3fec860, fresh clone
+     - Trial build of release 1.5's flow, both steppings to sign-off: every check passed but the record (power and excepted endpoints moved) and mutants (bench of 3fec860); repair stage moved no clock gate, register or SRAM pin; record renewed
+     - +0.0625 (A), +0.0916 (B)
+     - 0.00
+     - +0.0504 (A), +0.0491 (B, 60 ps)
+     - 0
+     - 0
+     - as run 34

@@ -10,7 +10,7 @@ valid/ready link. The block is one flat level in IHP SG13G2 at 120 MHz with 14
 SRAM macros. Stepping A is implemented first; stepping B tightens hold and
 transition margins by an ECO on stepping A's routed database.
 
-![Routed layout, run 34 (release 1.4)](runs/34-routed.png)
+![Routed layout, run 37 (trial build of release 1.5's flow)](runs/37-routed.png)
 
 The L-shaped outline leaves the northeast notch to the host-interface
 neighbor. The boxes are the SRAMs, arranged along the event pipeline: CAN
@@ -21,6 +21,30 @@ event banks at the southeast under the event pins.
 `runs/34-final-units.png` colours the cells by unit.
 
 ## Status
+
+No release has been made from the commit that holds this README. It carries
+the flow of commit 3fec860, whose clock-tree stage keeps each tap's and each
+gate clone's registers on one side of a macro (run 36), and the bench of run
+35, whose `deadline` run ends with the long-interval check. Run 37
+(`runs/37-release-1.5-trial.rst`) is one `make signoff` in a fresh clone of
+3fec860 with an empty `build/` and an empty home, 4 h 24 min on 8 threads.
+In both steppings every check of the sign-off command passed but two: the
+record, because power and the excepted endpoints moved with the new tree,
+and the mutant check, which read the bench of 3fec860 (25 of 30 on its
+pending row). Every own check and the strict antenna deck passed in both,
+and stepping B kept every clock wire of stepping A (3,124 nets). The repair
+stage after routing moved no clock gate, no register and no SRAM clock pin,
+and stepping A's setup slack is +0.0625 ns (run 34: +0.016 ns).
+`runs/signoff.csv` now holds run 37's figures, written by
+`signoff run ... --record` on its databases. With the bench of run 35 the
+mutant check catches 26 of 30 and `signoff/pending` is empty (run 35, and CI
+at 27af454), so a fresh-clone `make signoff` of this commit is expected to
+pass the record and the mutant check; it has not been run. Neither has
+`make signoff-release`. Release 1.2 (8599e3c, run 22) remains the last
+release with `SIGNOFF PASS`. The target tables below give run 37's figures
+beside release 1.4's.
+
+### Release 1.4
 
 Release 1.4 is built at commit f7a8db3 (RTL frozen at 0f07b1c) and recorded
 at the commit that holds this README. Run 34 (`runs/34-release-1.4.rst`) is
@@ -39,21 +63,7 @@ which run 33 missed at 1.2097 ns, reads 0.904 ns in stepping A and 0.898 ns
 in stepping B against 1.2 ns. Release 1.4 is therefore `SIGNOFF OPEN`, not
 `SIGNOFF PASS`.
 
-After release 1.4 the clock-tree stage was reworked (run 36, commit
-2b9a3a9, 266dc97) and the survivor proofs joined CI; no release or sign-off
-has been run on that flow yet (see the open items). `make signoff-release` runs the release bars
-(`signoff run --release`) on both steppings after `make signoff`; it has not
-been run on any release.
-
-Run 35 moved the long-interval check to the end of the sign-off run
-`deadline` and made the bench's long idle stretch cheaper, so the mutant
-check catches 26 of 30 mutants over all modules and 17 of 20 in control logic
-by the design's own bench, and `signoff/pending` is empty. The twelve runs
-now take 41 to 43 s together on a loaded machine (11.8 s before). No full
-sign-off has run with this bench yet.
-
-Release 1.2 (8599e3c, run 22) remains the last release with `SIGNOFF PASS`.
-The tables below give run 34's figures. Release 1.4 changes four things
+Release 1.4 changes four things
 against release 1.3 (run 28), with the RTL frozen:
 
 - A clock balance stage between the clock trees and global routing
@@ -110,7 +120,7 @@ are not `SIGNOFF PASS`:
 So release 1.3 is `SIGNOFF OPEN` for both steppings, with mutants as the one
 open item; release 1.2 (8599e3c, run 22) remains the last release with
 `SIGNOFF PASS`. `runs/28-release-1.3.rst` gives the details. The figures
-below come from run 34 (release 1.4) unless their source says otherwise.
+below come from runs 37 and 34 unless their source says otherwise.
 
 ### Clock power
 
@@ -173,46 +183,46 @@ share, scan flush, reset from an unknown start, no TopMetal2, the strict
 antenna deck and the power breakdown. Its repair stage ran five of up to six
 rounds and stopped once no pin was over 0.8 ns (run 34).
 
-| Target (specification), stepping A | Required | Run 34 (release 1.4) | Release 1.2 (run 22) |
-|---|---|---|---|
-| `clk_core` setup at the slow corner | 8.333 ns, slack >= 0 | +0.016 ns | +0.040 ns |
-| Hold, 40 ps uncertainty | slack >= 0 | +0.051 ns at the fast corner, +0.122 typical, +0.222 slow, met in both modes, output hold +0.137 ns | +0.051 / +0.083 / +0.109 ns |
-| `scan_en` in shift, 18 ns budget, 40 ns period | slack >= 0 | shift setup +7.215 ns, hold +0.051 ns at the fast corner over all paths | +5.418 / +0.051 ns |
-| Throughput | >= 875 events per 1000 cycles | 875 (bench run `workload`) | 875 |
-| Max transition | 1.2 ns | no pin over; worst 1.167 ns at the slow corner (`_164685_/A`) on the repair stage's extraction, 33 ps under | 1.156 ns |
-| Capacitance | Liberty's limits | no pin over | no pin over |
-| Clock pin slew at the typical corner | 150 ps | 134.8 ps worst | 135.3 ps |
-| Skew at port registers, functional mode | 0.5 ns from the mean | 0.279 ns at slow, 0.218 ns typical, 0.201 ns fast; no register over | 0.341 / 0.245 / 0.179 ns |
-| Skew at port registers, shift mode (every register) | 1.2 ns from the mean | 0.904 ns at slow, 0.656 ns typical, 0.499 ns fast; no register over | passed, figure not recorded |
-| Hold buffers | < 10% of cell area | 2.31% (1,730 cells), `make hold-share` | 2.91% |
-| Antenna, kit's stricter deck | no gate over 220 | none over 220, one between 200 and 220, `make strict-antenna` | none over 220, one over 200 |
-| No TopMetal2 shape | none | none, widest TopMetal1 shape 2.2 um, `make topmetal2` | none |
-| Scan flush, reset from an unknown start | every chain, no unknown control output | 16 chains flushed on the final netlist; no unknown output | the same |
-| Outline | 6.57 to 6.64 mm2 | 3879.36 x 1710 um L, 6.63 mm2 bounding box | the same |
-| Static IR drop | <= 3% per rail | 0.157% (1.88 mV), fed only where assumed chip TopMetal2 straps cross the block's straps | 0.25% |
-| Power (workload, typical corner) | reported; clock group 46 mW at most | 62.5 mW, 17.4 mW of it in the clock group | 125.7 / 66.1 mW |
-| DRC, LVS | clean | clean | clean |
-| Size | about 32,000 cells, 14 SRAMs | 51,220 logic cells (106,334 out of synthesis with ABC's buffers), 74,642 placed; 14 SRAMs | 50,908 logic cells |
-| Correlator depth | 16 to 28 | 16 (run 02) | 16 |
-| Bench coverage | 90% of lines and branches | 99.25% of lines, 98.64% of branches; with run 35's bench 99.2% and 98.4% by the design's own runs | the same |
-| Mutants | 26 of 30, 14 of 20 in control logic | 25 of 30, 17 of 20 in control logic: open on its pending row; with run 35's bench 26 of 30 and 17 of 20 (mutant check alone) | 26 of 30, 18 of 20 |
+| Target (specification), stepping A | Required | Run 37 (trial, flow of 3fec860) | Run 34 (release 1.4) | Release 1.2 (run 22) |
+|---|---|---|---|---|
+| `clk_core` setup at the slow corner | 8.333 ns, slack >= 0 | +0.0625 ns | +0.016 ns | +0.040 ns |
+| Hold, 40 ps uncertainty | slack >= 0 | +0.050 ns at the fast corner, +0.082 typical, +0.096 slow, met in both modes, output hold +0.133 ns | +0.051 ns at the fast corner, +0.122 typical, +0.222 slow, met in both modes, output hold +0.137 ns | +0.051 / +0.083 / +0.109 ns |
+| `scan_en` in shift, 18 ns budget, 40 ns period | slack >= 0 | shift setup +7.152 ns, hold +0.050 ns at the fast corner | shift setup +7.215 ns, hold +0.051 ns at the fast corner over all paths | +5.418 / +0.051 ns |
+| Throughput | >= 875 events per 1000 cycles | 875 | 875 (bench run `workload`) | 875 |
+| Max transition | 1.2 ns | no pin over | no pin over; worst 1.167 ns at the slow corner (`_164685_/A`) on the repair stage's extraction, 33 ps under | 1.156 ns |
+| Capacitance | Liberty's limits | no pin over | no pin over | no pin over |
+| Clock pin slew at the typical corner | 150 ps | 132.6 ps worst | 134.8 ps worst | 135.3 ps |
+| Skew at port registers, functional mode | 0.5 ns from the mean | 0.329 / 0.228 / 0.190 ns at slow / typical / fast; no register over | 0.279 ns at slow, 0.218 ns typical, 0.201 ns fast; no register over | 0.341 / 0.245 / 0.179 ns |
+| Skew at port registers, shift mode (every register) | 1.2 ns from the mean | 0.833 / 0.516 / 0.331 ns; no register over | 0.904 ns at slow, 0.656 ns typical, 0.499 ns fast; no register over | passed, figure not recorded |
+| Hold buffers | < 10% of cell area | 1.87% (1,387 cells) | 2.31% (1,730 cells), `make hold-share` | 2.91% |
+| Antenna, kit's stricter deck | no gate over 220 | none over 220, one SRAM gate between 200 and 220 (204.0, not traced) | none over 220, one between 200 and 220, `make strict-antenna` | none over 220, one over 200 |
+| No TopMetal2 shape | none | none | none, widest TopMetal1 shape 2.2 um, `make topmetal2` | none |
+| Scan flush, reset from an unknown start | every chain, no unknown control output | passed | 16 chains flushed on the final netlist; no unknown output | the same |
+| Outline | 6.57 to 6.64 mm2 | the same | 3879.36 x 1710 um L, 6.63 mm2 bounding box | the same |
+| Static IR drop | <= 3% per rail | 0.100% (1.20 mV) | 0.157% (1.88 mV), fed only where assumed chip TopMetal2 straps cross the block's straps | 0.25% |
+| Power (workload, typical corner) | reported; clock group 46 mW at most | 61.2 mW, 16.1 mW of it in the clock group | 62.5 mW, 17.4 mW of it in the clock group | 125.7 / 66.1 mW |
+| DRC, LVS | clean | clean | clean | clean |
+| Size | about 32,000 cells, 14 SRAMs | 51,220 logic cells, 74,061 placed; 14 SRAMs | 51,220 logic cells (106,334 out of synthesis with ABC's buffers), 74,642 placed; 14 SRAMs | 50,908 logic cells |
+| Correlator depth | 16 to 28 | 16 | 16 (run 02) | 16 |
+| Bench coverage | 90% of lines and branches | 99.25% of lines, 98.64% of branches (bench of 3fec860) | 99.25% of lines, 98.64% of branches; with run 35's bench 99.2% and 98.4% by the design's own runs | the same |
+| Mutants | 26 of 30, 14 of 20 in control logic | 25 of 30 with the bench of 3fec860, open on its pending row; 26 of 30 with run 35's bench in CI | 25 of 30, 17 of 20 in control logic: open on its pending row; with run 35's bench 26 of 30 and 17 of 20 (mutant check alone) | 26 of 30, 18 of 20 |
 
-| Target (specification), stepping B: 60 ps hold, 0.8 ns transition | Required | Run 34 (release 1.4) | Release 1.2 (run 22) |
-|---|---|---|---|
-| `clk_core` setup at the slow corner | 8.333 ns, slack >= 0 | +0.066 ns | +0.017 ns |
-| Hold, 60 ps uncertainty | slack >= 0 | +0.048 ns at the fast corner, +0.199 slow, met in both modes, output hold +0.117 ns | +0.052 / +0.068 / +0.093 ns |
-| Max transition | 0.8 ns | no pin over, worst 0.778 ns at the slow corner (`_124543_/A`), 22 ps under | 0.772 ns |
-| Capacitance | Liberty's limits | no pin over | no pin over |
-| Clock pin slew at the typical corner | 150 ps | 142.5 ps worst (134.8 ps in stepping A) | 138.7 ps |
-| Skew at port registers | 0.5 ns functional, 1.2 ns shift, from the mean | 0.278 / 0.219 / 0.201 ns functional, 0.898 / 0.654 / 0.498 ns shift, at slow / typical / fast | 0.332 ns at slow |
-| Clock tree, SRAMs and flops | kept as in stepping A | kept: `frozen` passed, no flop or SRAM moved or resized (`make eco-changes`), every clock net with stepping A's pins, segments and vias (`make clock-wiring`, 3,196 nets) | kept |
-| Touched instances | <= 5% | 0.73% (547 of 74,656) | 0.66% |
-| Hold buffers | < 10% of cell area | 2.37% (1,785 cells) | 2.97% |
-| Antenna, kit's stricter deck | no gate over 220 | none over 220, none between 200 and 220 | none over 220, one over 200 |
-| No TopMetal2 shape, scan flush, reset from an unknown start | as stepping A | passed | passed |
-| Static IR drop | <= 3% per rail | 0.159% (1.91 mV) | 0.25% |
-| Power (workload, typical corner) | reported; clock group 46 mW at most | 62.6 mW, 17.4 mW of it in the clock group | 125.8 / 66.2 mW |
-| DRC, LVS, equivalence to the frozen RTL | clean, equal | clean, equal | clean, equal |
+| Target (specification), stepping B: 60 ps hold, 0.8 ns transition | Required | Run 37 (trial, flow of 3fec860) | Run 34 (release 1.4) | Release 1.2 (run 22) |
+|---|---|---|---|---|
+| `clk_core` setup at the slow corner | 8.333 ns, slack >= 0 | +0.092 ns | +0.066 ns | +0.017 ns |
+| Hold, 60 ps uncertainty | slack >= 0 | +0.049 ns at the fast corner, +0.074 slow, met in both modes, output hold +0.106 ns | +0.048 ns at the fast corner, +0.199 slow, met in both modes, output hold +0.117 ns | +0.052 / +0.068 / +0.093 ns |
+| Max transition | 0.8 ns | no pin over, worst 0.788 ns at the slow corner (`_097900_/A1`), 12 ps under | no pin over, worst 0.778 ns at the slow corner (`_124543_/A`), 22 ps under | 0.772 ns |
+| Capacitance | Liberty's limits | no pin over | no pin over | no pin over |
+| Clock pin slew at the typical corner | 150 ps | 138.4 ps worst (132.6 ps in stepping A) | 142.5 ps worst (134.8 ps in stepping A) | 138.7 ps |
+| Skew at port registers | 0.5 ns functional, 1.2 ns shift, from the mean | 0.336 / 0.232 / 0.196 ns functional, 0.865 / 0.537 / 0.346 ns shift | 0.278 / 0.219 / 0.201 ns functional, 0.898 / 0.654 / 0.498 ns shift, at slow / typical / fast | 0.332 ns at slow |
+| Clock tree, SRAMs and flops | kept as in stepping A | kept: `frozen` passed, no flop or SRAM changed (`make eco-changes`), every clock net kept (`make clock-wiring`, 3,124 nets) | kept: `frozen` passed, no flop or SRAM moved or resized (`make eco-changes`), every clock net with stepping A's pins, segments and vias (`make clock-wiring`, 3,196 nets) | kept |
+| Touched instances | <= 5% | 0.69% (509 of 74,075) | 0.73% (547 of 74,656) | 0.66% |
+| Hold buffers | < 10% of cell area | 1.93% (1,446 cells) | 2.37% (1,785 cells) | 2.97% |
+| Antenna, kit's stricter deck | no gate over 220 | none over 220, one between 200 and 220 (200.4) | none over 220, none between 200 and 220 | none over 220, one over 200 |
+| No TopMetal2 shape, scan flush, reset from an unknown start | as stepping A | passed | passed | passed |
+| Static IR drop | <= 3% per rail | 0.098% (1.18 mV) | 0.159% (1.91 mV) | 0.25% |
+| Power (workload, typical corner) | reported; clock group 46 mW at most | 61.2 mW, 16.2 mW of it in the clock group | 62.6 mW, 17.4 mW of it in the clock group | 125.8 / 66.2 mW |
+| DRC, LVS, equivalence to the frozen RTL | clean, equal | clean, equal | clean, equal | clean, equal |
 
 ### Release 1.2
 
@@ -330,28 +340,20 @@ inputs changes.
   release. The survivor proofs run in CI (`make proofs`), each against its
   expected verdict.
 - Stepping B keeps every clock wire of stepping A (`make clock-wiring`,
-  `CLOCK WIRING PASS` in run 34), but its worst clock pin slew still rises
-  from 134.8 ps to 142.5 ps at the typical corner, because data wires beside
-  the held clock wires change their coupling (run 32). It stays under 150 ps.
-- The flow at commit 2b9a3a9 builds a new clock tree (run 36) that keeps
-  each tap's and each gate clone's registers on one side of a macro, repairs
-  the tree's timing in a session of its own, and checks every register for
-  the shift mode on the global routes. On run 34's placement it brought every
-  `clk_core` register from 1.206 to 0.824 ns from the mean and the port
-  registers from 0.435 to 0.321 ns on the extracted routes before the repair
-  stage, which then moved no gate and no register for the shift mode, and
-  setup after the stage's rounds went from +0.016 to +0.053 ns. The repair
-  stage then stopped on its own clock pin slew check: the clock balance had
-  put the read clock pin of `u_id_map.u_map_way3` on a net whose driver stands
-  behind `u_map_way0`, 258 ps at the typical corner against 150 ps. The SRAM
-  clock lead now skips such nets (commit 266dc97); on the same tree the pin
-  then stays 0.218 ns later than its earliest read register on the global
-  routes, against the plan's rule that it is never later. With it, the
-  repair stage on the same tree ran to its end (run 36, trial t13): every
-  register 0.832 ns and the port registers 0.331 ns from the mean before it,
-  no clock move, setup +0.063 ns after it and the worst clock pin 132.6 ps at
-  typical, by the stage's own figures. No final database or sign-off was made. Releases 1.2 to 1.4 are built at their own commits
-  and are not affected. No sign-off ran on the new tree.
+  `CLOCK WIRING PASS` in runs 34 and 37), but its worst clock pin slew still
+  rises at the typical corner (run 37: from 132.6 to 138.4 ps; run 34: from
+  134.8 to 142.5 ps), because data wires beside the held clock wires change
+  their coupling (run 32). It stays under 150 ps.
+- The clock tree of run 36 (flow of 3fec860) was signed off only in run 37,
+  with the bench of 3fec860. On the extracted routes before the repair stage
+  every `clk_core` register reads 0.832 ns and the port registers 0.331 ns
+  from the mean (run 34: 1.206 and 0.435 ns), and the stage moves no clock
+  gate, register or SRAM clock pin. The read clock pin of
+  `u_id_map.u_map_way3` stays 0.218 ns later than its earliest read register
+  on the global routes, against the plan's rule that an SRAM clock pin is
+  never later than its registers; setup and hold at that macro are met at
+  sign-off. The functional port skew rose from 0.279 ns (run 34) to
+  0.329 ns at the slow corner, within 0.5 ns.
 - The tree builder's 787 dummy loads (0.85 mW) stay. Without them the stage
   stopped because the pruning after a gate's climb removed tap stages (now
   refused), and on the balance stage's global routes 27 clock nets had a
@@ -366,23 +368,26 @@ inputs changes.
   that no gate serves: 1,283 (run 28), among them `u_can_merge.can_header`
   (64), the four `u_event_buffer.queue` entries (160) and
   `u_core_station.can_group_data` (38). They are not gated.
-- The strict antenna deck lists one gate between 200 and 220 in stepping A
-  of release 1.4 (run 34, `hold30174/A` at 201.9 on Metal2), within the 220
-  that may stand, and none in stepping B. It flagged none in release 1.3 and
-  `_189884_/B1` at 200.2 in release 1.2.
+- The strict antenna deck lists one gate between 200 and 220 in each
+  stepping of run 37 (stepping A: an SRAM input of `u_timing_unit.u_jitter`
+  at 204.0 on Metal4, named by the nearest pin and not traced; stepping B:
+  `place26875/A` at 200.4), within the 220 that may stand. Release 1.4 had
+  `hold30174/A` at 201.9 in stepping A, and release 1.2 `_189884_/B1` at
+  200.2.
 - The strict antenna check names a gate inside an SRAM by the input pin
   nearest to it along the pin edge, marked as not traced; the gates lie
   about 50 um inside the macro, so that name can be wrong (run 18 shows it
   on run 16's GDS). No SRAM gate is flagged in release 1.2 or 1.3.
-- Stepping A's worst transition is 1.167 ns against 1.2 ns (33 ps under, at
-  `_164685_/A`, on the repair stage's extraction), and stepping B's 0.778 ns
-  against 0.8 ns (22 ps under, at `_124543_/A`), both at the slow corner (run
-  34). The repair stage works to 30 ps under each limit; stepping B stopped
-  after its fifth round with two pins between 0.77 and 0.8 ns.
+- Stepping B's worst transition is 0.788 ns against 0.8 ns at the slow
+  corner in run 37 (12 ps under, at `_097900_/A1`; run 34: 0.778 ns), though
+  its repair stage works to 30 ps under the limit; the stage stopped after
+  its fourth round with no pin over the constraint. In run 34 stepping A's
+  worst transition was 1.167 ns against 1.2 ns on the repair stage's
+  extraction.
 - Stepping A's setup still closes only in the repair stage after routing: in
-  run 34 that stage started from -0.047 ns on 3 endpoints at the slow corner
-  and clocked 7 launch registers earlier (run 28: -0.183 ns on 8 endpoints, 7) (15 in run 19 and 21 in run 16, with
-  release 1.2's tree, whose trunk was balanced by length).
+  run 37 that stage started from -0.173 ns on 5 endpoints at the slow corner
+  and clocked 7 launch registers earlier (run 34: -0.047 ns on 3 endpoints,
+  7).
 - The repair stage picks the port budgets' reference register over three
   corners in one session, where sign-off picks it at one corner. On run 14's
   stepping B database this read `event_data[60]`'s output hold 6 ps more
