@@ -40,8 +40,17 @@ the CAN gating lockstep check and the power breakdown.
 run from a clone of the later bench commit (``--only
 bench,size,placement,routing,parasitics,power,slack,constrained,exceptions,record``,
 ``-D flow=`` this run's build folder), and ``runs/signoff.csv`` holds what
-they wrote. A release run of a commit with these flow inputs should therefore
-pass the record without a second sign-off run.
+they wrote. The same figure checks then ran again on each
+stepping with the renewed file, and the record passed in both::
+
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PARTIAL mta (not signed off): 10 passed; not run: ...
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PARTIAL mta_b (not signed off): 10 passed; not run: ...
+
+A release run of a commit with these flow inputs should therefore pass the
+record without a second sign-off run, as long as the flow repeats this run's
+figures.
 
 .. image:: 37-routed.png
 
