@@ -232,6 +232,22 @@ sign-off reads 0.279 ns in the functional mode and 0.904 ns in the shift
 mode at the slow corner, 134.8 ps at the worst clock pin at the typical
 corner, and 17.4 mW in the clock group.
 
+In release 1.5 (run 38, which repeats the trial build of run 37) the
+clock-tree stage reads a mean insertion of 2.669 ns with the port registers
+within 0.399 ns of the mean (1 over 300 ps). On the global routes the
+balance stage reads every ``clk_core`` register within 0.708 ns of the mean
+and the port registers within 0.274 ns, and it needs no move for the shift
+mode. On the extracted routes before the repair stage every register reads
+0.832 ns and the port registers 0.331 ns, so the repair stage moves no clock
+gate, no register and no SRAM clock pin. It splits one leaf, sizes up three
+and clocks seven launch registers earlier. Sign-off reads 0.329 ns in the
+functional mode and 0.833 ns in the shift mode at the slow corner, a mean
+insertion of 2.743 ns, 132.6 ps at the worst clock pin at the typical
+corner, and 16.1 mW in the clock group. The read clock pin of
+``u_id_map.u_map_way3`` is 0.218 ns later than its earliest read register on
+the global routes, against the rule that an SRAM clock pin is never later
+than its registers, and setup and hold at that macro are met at sign-off.
+
 The clock-tree stage reports each figure in its log (``clk_core arrival``,
 ``port registers``, ``tap chains tuned``, ``trunk balanced``, ``clock pin slew
 at the typical corner`` and the clock power with default activity from a
@@ -692,7 +708,8 @@ The testbench has twelve sign-off runs. The ``deadline`` run ends with one
 interval of about 3.1 million cycles on a free entry, stamped just above
 3 x 2^20 cycles of the time base, because the upper jitter limit's carry-save
 adder has a carry term that no earlier stamp reaches. That stretch takes
-about 32 s of the twelve runs' 41 to 43 s on a loaded machine. During it the
+about 32 s of the twelve runs' 40 to 43 s on a loaded machine (runs 35
+and 38). During it the
 bench disables the CAN channels and the deadline scan through their
 registers and waits in long delays, and the bench's queue servers wait on
 event controls, because Verilator resumes a process that waits on a
@@ -701,3 +718,8 @@ condition in every evaluation pass.
 The formal checks behind the mutants that the testbench cannot catch
 (``tests/proofs``) run in CI (``make proofs``), each against its expected
 verdict, so that a change which breaks one of them fails CI.
+
+In release 1.5 (run 38) the mutant check catches 26 of 30 mutants over all
+modules by the twelve sign-off runs alone, and the runs cover 99.2% of the
+lines and 98.4% of the branches. The extra runs ``reset_ports`` and
+``channel_enable`` do not count at a release.

@@ -343,3 +343,12 @@ the 1.788 mm2 of macros.
      - 0
      - 0
      - as run 34
+   * - `38 <38-release-1.5.rst>`_
+     - 0f07b1c, flow of 3fec860, bench of 27af454, 74997f5, fresh clone
+     - ``make signoff`` of both steppings, release 1.5: ``SIGNOFF PASS`` for both with the record of run 37 and no pending row, every own check passing; ``signoff run --release`` on both databases; layout and figures repeat run 37 exactly
+     - +0.0625 (A), +0.0916 (B)
+     - 0.00
+     - +0.0504 (A), +0.0491 (B, 60 ps)
+     - 0
+     - 0
+     - as run 34

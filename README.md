@@ -10,7 +10,7 @@ valid/ready link. The block is one flat level in IHP SG13G2 at 120 MHz with 14
 SRAM macros. Stepping A is implemented first; stepping B tightens hold and
 transition margins by an ECO on stepping A's routed database.
 
-![Routed layout, run 37 (trial build of release 1.5's flow)](runs/37-routed.png)
+![Routed layout, run 38 (release 1.5)](runs/38-routed.png)
 
 The L-shaped outline leaves the northeast notch to the host-interface
 neighbor. The boxes are the SRAMs, arranged along the event pipeline: CAN
@@ -22,32 +22,46 @@ event banks at the southeast under the event pins.
 
 ## Status
 
-No release has been made from the commit that holds this README. It carries
-the flow of commit 3fec860, whose clock-tree stage keeps each tap's and each
-gate clone's registers on one side of a macro (run 36), and the bench of run
-35, whose `deadline` run ends with the long-interval check. Run 37
-(`runs/37-release-1.5-trial.rst`) is one `make signoff` in a fresh clone of
-3fec860 with an empty `build/` and an empty home, 4 h 24 min on 8 threads.
-In both steppings every check of the sign-off command passed but two: the
-record, because power and the excepted endpoints moved with the new tree,
-and the mutant check, which read the bench of 3fec860 (25 of 30 on its
-pending row). Every own check and the strict antenna deck passed in both,
-and stepping B kept every clock wire of stepping A (3,124 nets). The repair
-stage after routing moved no clock gate, no register and no SRAM clock pin,
-and stepping A's setup slack is +0.0625 ns (run 34: +0.016 ns).
-`runs/signoff.csv` now holds run 37's figures, written by
-`signoff run ... --record` on its databases. With the bench of run 35 the
-mutant check catches 26 of 30 and `signoff/pending` is empty (run 35, and CI
-at 27af454), so a fresh-clone `make signoff` of this commit is expected to
-pass the record and the mutant check; it has not been run. Neither has
-`make signoff-release`. Release 1.2 (8599e3c, run 22) remains the last
-release with `SIGNOFF PASS`. The target tables below give run 37's figures
-beside release 1.4's.
+Release 1.5 is built at commit 74997f5 (RTL frozen at 0f07b1c) and recorded
+at the commit that holds this README. Run 38 (`runs/38-release-1.5.rst`) is
+one `make signoff` in a fresh clone of 74997f5 with an empty `build/`, an
+empty home and the locked limits beside the checkout, 4 h 19 min on 8
+threads, followed by `signoff run --release` on both steppings' databases in
+the same clone. Both steppings gave `SIGNOFF PASS` in the one `make signoff`,
+with the record, the lock and the mutant check passing and no pending row,
+and every own check passed, the clock wiring and the strict antenna deck
+included. At the release bars both steppings gave `SIGNOFF PASS` as well.
+Release 1.5 is therefore signed off, and it replaces release 1.2 as the last
+release with `SIGNOFF PASS`.
+
+### Release 1.5
+
+Release 1.5 changes three things against release 1.4 (run 34), with the RTL
+frozen:
+
+- The clock-tree stage keeps each tap's and each gate clone's registers on
+  one side of a macro, and the clock balance on the global routes measures
+  every `clk_core` register for the shift mode beside the functional mode's
+  port registers (run 36). On the extracted routes before the repair stage
+  every register reads 0.832 ns and the port registers 0.331 ns from the mean
+  (run 34: 1.206 and 0.435 ns), so the repair stage moves no clock gate, no
+  register and no SRAM clock pin, and stepping A's setup slack is +0.0625 ns
+  (run 34: +0.016 ns).
+- The bench's `deadline` run ends with the long-interval check, and its
+  queue servers wait on event controls (run 35). The mutant check catches 26
+  of 30 by the design's own bench, which is what binds at a release.
+- `runs/signoff.csv` was renewed from a trial build of the same flow inputs
+  (run 37) before the release commit, and the release run repeated that
+  build exactly, so the record passed in the first run.
+
+Runs 37 and 38 are equal in the logs of the clock-tree, balance and routing
+stages and in every sign-off figure but the bench's, and the target tables below give them beside
+releases 1.4 and 1.2.
 
 ### Release 1.4
 
 Release 1.4 is built at commit f7a8db3 (RTL frozen at 0f07b1c) and recorded
-at the commit that holds this README. Run 34 (`runs/34-release-1.4.rst`) is
+at commit 218b578. Run 34 (`runs/34-release-1.4.rst`) is
 one `make signoff` in a fresh clone of f7a8db3 with an empty `build/`, an
 empty home and the locked limits beside the checkout. It rebuilt both
 steppings from the RTL in 5 h 01 min on 8 threads. Stepping A failed only the
@@ -118,9 +132,9 @@ are not `SIGNOFF PASS`:
   mutants open in both.
 
 So release 1.3 is `SIGNOFF OPEN` for both steppings, with mutants as the one
-open item; release 1.2 (8599e3c, run 22) remains the last release with
-`SIGNOFF PASS`. `runs/28-release-1.3.rst` gives the details. The figures
-below come from runs 37 and 34 unless their source says otherwise.
+open item; release 1.2 (8599e3c, run 22) stayed the last release with
+`SIGNOFF PASS` until release 1.5. `runs/28-release-1.3.rst` gives the details. The figures
+below come from runs 38 and 34 unless their source says otherwise.
 
 ### Clock power
 
@@ -144,11 +158,11 @@ tick or on the sample strobe. Release 1.3 makes two changes at those causes:
   insertion 3.294 ns (3.5 ns at most), every clock pin under 150 ps at the
   typical corner (138 ps).
 
-| Power, typical corner, workload activity | Stepping A (run 34) | Stepping B (run 34) | Release 1.2 (run 22), A / B |
+| Power, typical corner, workload activity | Release 1.5 (run 38), A / B | Release 1.4 (run 34), A / B | Release 1.2 (run 22), A / B |
 |---|---|---|---|
-| Clock group (target 46 mW at most) | 17.415 mW | 17.441 mW | 66.141 / 66.184 mW |
-| Sequential group | 24.647 mW | 24.614 mW | 39.123 / 39.076 mW |
-| Total | 62.538 mW | 62.574 mW | 125.690 / 125.76 mW |
+| Clock group (target 46 mW at most) | 16.143 / 16.174 mW | 17.415 / 17.441 mW | 66.141 / 66.184 mW |
+| Sequential group | 24.636 / 24.603 mW | 24.647 / 24.614 mW | 39.123 / 39.076 mW |
+| Total | 61.163 / 61.217 mW | 62.538 / 62.574 mW | 125.690 / 125.76 mW |
 
 The repair stage after routing still makes clock moves. In run 34 the port
 registers reach 0.435 ns from the mean on the extracted routes (1 over
@@ -183,7 +197,7 @@ share, scan flush, reset from an unknown start, no TopMetal2, the strict
 antenna deck and the power breakdown. Its repair stage ran five of up to six
 rounds and stopped once no pin was over 0.8 ns (run 34).
 
-| Target (specification), stepping A | Required | Run 37 (trial, flow of 3fec860) | Run 34 (release 1.4) | Release 1.2 (run 22) |
+| Target (specification), stepping A | Required | Release 1.5 (run 38) | Run 34 (release 1.4) | Release 1.2 (run 22) |
 |---|---|---|---|---|
 | `clk_core` setup at the slow corner | 8.333 ns, slack >= 0 | +0.0625 ns | +0.016 ns | +0.040 ns |
 | Hold, 40 ps uncertainty | slack >= 0 | +0.050 ns at the fast corner, +0.082 typical, +0.096 slow, met in both modes, output hold +0.133 ns | +0.051 ns at the fast corner, +0.122 typical, +0.222 slow, met in both modes, output hold +0.137 ns | +0.051 / +0.083 / +0.109 ns |
@@ -204,10 +218,10 @@ rounds and stopped once no pin was over 0.8 ns (run 34).
 | DRC, LVS | clean | clean | clean | clean |
 | Size | about 32,000 cells, 14 SRAMs | 51,220 logic cells, 74,061 placed; 14 SRAMs | 51,220 logic cells (106,334 out of synthesis with ABC's buffers), 74,642 placed; 14 SRAMs | 50,908 logic cells |
 | Correlator depth | 16 to 28 | 16 | 16 (run 02) | 16 |
-| Bench coverage | 90% of lines and branches | 99.25% of lines, 98.64% of branches (bench of 3fec860) | 99.25% of lines, 98.64% of branches; with run 35's bench 99.2% and 98.4% by the design's own runs | the same |
-| Mutants | 26 of 30, 14 of 20 in control logic | 25 of 30 with the bench of 3fec860, open on its pending row; 26 of 30 with run 35's bench in CI | 25 of 30, 17 of 20 in control logic: open on its pending row; with run 35's bench 26 of 30 and 17 of 20 (mutant check alone) | 26 of 30, 18 of 20 |
+| Bench coverage | 90% of lines and branches | 99.2% of lines, 98.4% of branches by the design's own runs | 99.25% of lines, 98.64% of branches; with run 35's bench 99.2% and 98.4% by the design's own runs | the same |
+| Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 17 of 20 in control logic, by the design's own bench, in `make signoff` and at the release bars (18 of 20 in stepping B's `make signoff` check) | 25 of 30, 17 of 20 in control logic: open on its pending row; with run 35's bench 26 of 30 and 17 of 20 (mutant check alone) | 26 of 30, 18 of 20 |
 
-| Target (specification), stepping B: 60 ps hold, 0.8 ns transition | Required | Run 37 (trial, flow of 3fec860) | Run 34 (release 1.4) | Release 1.2 (run 22) |
+| Target (specification), stepping B: 60 ps hold, 0.8 ns transition | Required | Release 1.5 (run 38) | Run 34 (release 1.4) | Release 1.2 (run 22) |
 |---|---|---|---|---|
 | `clk_core` setup at the slow corner | 8.333 ns, slack >= 0 | +0.092 ns | +0.066 ns | +0.017 ns |
 | Hold, 60 ps uncertainty | slack >= 0 | +0.049 ns at the fast corner, +0.074 slow, met in both modes, output hold +0.106 ns | +0.048 ns at the fast corner, +0.199 slow, met in both modes, output hold +0.117 ns | +0.052 / +0.068 / +0.093 ns |
@@ -250,7 +264,8 @@ changed four things against release 1.1 (run 16), with the RTL frozen:
 
 | Release | Commit | Runs | Verdicts |
 |---|---|---|---|
-| 1.4 | f7a8db3 (the commit of this README records it) | 34 (fresh clone); trials in runs 29 to 33 | Stepping A and stepping B `SIGNOFF OPEN`: every check passed but `mutants`, open on its pending row (25 of 30); stepping A after renewing the record; strict antenna deck: no gate over 220, one over 200 in stepping A; clock group 17.4 mW |
+| 1.5 | 74997f5 (the commit of this README records it) | 38 (fresh clone); trials in runs 35 to 37 | Stepping A and stepping B `SIGNOFF PASS` in `make signoff` and at the release bars (`signoff run --release`); no pending row; strict antenna deck: no gate over 220, one over 200 in each stepping; clock group 16.1 mW |
+| 1.4 | f7a8db3 (218b578 records it) | 34 (fresh clone); trials in runs 29 to 33 | Stepping A and stepping B `SIGNOFF OPEN`: every check passed but `mutants`, open on its pending row (25 of 30); stepping A after renewing the record; strict antenna deck: no gate over 220, one over 200 in stepping A; clock group 17.4 mW |
 | 1.3 | 85df47c | 28 (fresh clone); trials in runs 24 to 27 | Stepping A and stepping B `SIGNOFF OPEN`: every check passed but `mutants`, open on its pending row (25 of 30); strict antenna deck: no gate over 200; clock group 17.5 mW |
 | 1.2 | 8599e3c | 22 (fresh clone); before it 19 to 21 in one clone at 52d9bef, 3207224 and 4387033 | Stepping A and stepping B `SIGNOFF PASS`; strict antenna deck: no gate over 220 |
 | 1.1 | 56b11fb (ebb6c7e records it) | 16 (fresh clone) | Stepping A and stepping B `SIGNOFF PASS`; strict antenna deck, run by hand: four gates over 220 |
@@ -320,40 +335,35 @@ inputs changes.
 
 ## Open items
 
-- Release 1.4, like 1.3, is `SIGNOFF OPEN`, not `SIGNOFF PASS`: its bench
-  caught 25 of 30 mutants over all modules against the bar of 26. Run 35
-  moved the long-interval check, which catches survivor 8, to the end of the
-  sign-off run `deadline`; the mutant check then catches 26 of 30, and
-  `signoff/pending` is empty. The price is time: the twelve runs take 41 to
-  43 s together on a loaded machine, over the 40 s that the sign-off command
-  advises and over the 30 s aimed at, because the check needs 3 x 2^20
-  cycles of the time base and the design alone takes 27.0 s to simulate them
-  (run 35's profile). The gate-level check (534 s) and the mutant check
-  (997 s at 3 jobs) passed with it and no time-out; they have not yet run
-  inside a full `make signoff`. The remaining survivors have their reasons
-  in run 30: survivor 3 is equal by structure and survivor 18 (a receiver's
-  tick gate held open) changes no port, both by k-induction in
-  `tests/proofs/`; survivor 0 changes a port only after a reset pulse that
-  meets no clock edge, which the specification's reset length excludes;
-  survivor 4 needs 2^34 cycles of the time base. The runs `reset_ports` and
+- The bench's twelve runs took up to 42 s together inside the sign-off runs
+  of run 38 on a loaded machine, over the 40 s that the sign-off command advises
+  and over the 30 s aimed at. The `deadline` run's long-interval check needs
+  3 x 2^20 cycles of the time base, and the design alone takes 27.0 s to
+  simulate them (run 35's profile). In run 38 the gate-level check and the
+  mutant check passed with it inside `make signoff` with no time-out.
+- The mutant check leaves survivors 0, 3, 4 and 18 over all modules (26 of
+  30). Their reasons are in run 30: survivor 3 is equal by structure and
+  survivor 18 (a receiver's tick gate held open) changes no port, both by
+  k-induction in `tests/proofs/`; survivor 0 changes a port only after a
+  reset pulse that meets no clock edge, which the specification's reset
+  length excludes; survivor 4 needs 2^34 cycles of the time base. In control
+  logic the checks of run 38 left 100, 101 and 103, but stepping B's check
+  inside `make signoff` caught mutant 103, with the same bench and RTL; the
+  cause was not traced. The runs `reset_ports` and
   `channel_enable` stay under `[[extra_bench]]`, which does not count at a
   release. The survivor proofs run in CI (`make proofs`), each against its
   expected verdict.
 - Stepping B keeps every clock wire of stepping A (`make clock-wiring`,
-  `CLOCK WIRING PASS` in runs 34 and 37), but its worst clock pin slew still
-  rises at the typical corner (run 37: from 132.6 to 138.4 ps; run 34: from
-  134.8 to 142.5 ps), because data wires beside the held clock wires change
-  their coupling (run 32). It stays under 150 ps.
-- The clock tree of run 36 (flow of 3fec860) was signed off only in run 37,
-  with the bench of 3fec860. On the extracted routes before the repair stage
-  every `clk_core` register reads 0.832 ns and the port registers 0.331 ns
-  from the mean (run 34: 1.206 and 0.435 ns), and the stage moves no clock
-  gate, register or SRAM clock pin. The read clock pin of
-  `u_id_map.u_map_way3` stays 0.218 ns later than its earliest read register
-  on the global routes, against the plan's rule that an SRAM clock pin is
-  never later than its registers; setup and hold at that macro are met at
-  sign-off. The functional port skew rose from 0.279 ns (run 34) to
-  0.329 ns at the slow corner, within 0.5 ns.
+  `CLOCK WIRING PASS` in runs 34, 37 and 38), but its worst clock pin slew
+  still rises at the typical corner (run 38: from 132.6 to 138.4 ps; run 34:
+  from 134.8 to 142.5 ps), because data wires beside the held clock wires
+  change their coupling (run 32). It stays under 150 ps.
+- The read clock pin of `u_id_map.u_map_way3` stays 0.218 ns later than its
+  earliest read register on the global routes (runs 36 to 38), against the
+  plan's rule that an SRAM clock pin is never later than its registers;
+  setup and hold at that macro are met at sign-off. The functional port
+  skew rose from 0.279 ns (run 34) to 0.329 ns at the slow corner in release
+  1.5, within 0.5 ns.
 - The tree builder's 787 dummy loads (0.85 mW) stay. Without them the stage
   stopped because the pruning after a gate's climb removed tap stages (now
   refused), and on the balance stage's global routes 27 clock nets had a
@@ -369,7 +379,7 @@ inputs changes.
   (64), the four `u_event_buffer.queue` entries (160) and
   `u_core_station.can_group_data` (38). They are not gated.
 - The strict antenna deck lists one gate between 200 and 220 in each
-  stepping of run 37 (stepping A: an SRAM input of `u_timing_unit.u_jitter`
+  stepping of runs 37 and 38 (stepping A: an SRAM input of `u_timing_unit.u_jitter`
   at 204.0 on Metal4, named by the nearest pin and not traced; stepping B:
   `place26875/A` at 200.4), within the 220 that may stand. Release 1.4 had
   `hold30174/A` at 201.9 in stepping A, and release 1.2 `_189884_/B1` at
@@ -379,13 +389,13 @@ inputs changes.
   about 50 um inside the macro, so that name can be wrong (run 18 shows it
   on run 16's GDS). No SRAM gate is flagged in release 1.2 or 1.3.
 - Stepping B's worst transition is 0.788 ns against 0.8 ns at the slow
-  corner in run 37 (12 ps under, at `_097900_/A1`; run 34: 0.778 ns), though
+  corner in release 1.5 (run 38, 12 ps under, at `_097900_/A1`; run 34: 0.778 ns), though
   its repair stage works to 30 ps under the limit; the stage stopped after
   its fourth round with no pin over the constraint. In run 34 stepping A's
   worst transition was 1.167 ns against 1.2 ns on the repair stage's
   extraction.
 - Stepping A's setup still closes only in the repair stage after routing: in
-  run 37 that stage started from -0.173 ns on 5 endpoints at the slow corner
+  release 1.5 (runs 37 and 38) that stage started from -0.173 ns on 5 endpoints at the slow corner
   and clocked 7 launch registers earlier (run 34: -0.047 ns on 3 endpoints,
   7).
 - The repair stage picks the port budgets' reference register over three
