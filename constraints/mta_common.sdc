@@ -23,15 +23,22 @@ set_load 0.010 [all_outputs]
 set_max_transition 1.2 [current_design]
 
 # Asynchronous inputs
-set asynchronous_inputs [get_ports {can_rx[*] rst_core_n rst_ring_n}]
+# In shift the tester drives the CAN RX lines and both resets like any other input, and test_mode takes each reset pin
+# straight to its domain's flops, so the port constraints time them there with the shift budget and keep recovery,
+# removal and hold.
+if {$::mode ne "shift"} {
+  set asynchronous_inputs [get_ports {can_rx[*] rst_core_n rst_ring_n}]
 
-# Bound the CAN RX lines and both resets to one clk_core period, ignoring clock latency.
-# Each enters a two-flop synchronizer or the asynchronous reset of a register, so a period keeps every bit of a line within one sample of the others.
-# In shift the resets bypass their synchronizers and reach every flop, and the period there is the tester's 40 ns.
-set_max_delay $core_period -ignore_clock_latency -from $asynchronous_inputs
+  # Bound the CAN RX lines and both resets to one clk_core period, ignoring clock latency.
+  # Each enters a two-flop synchronizer or the asynchronous reset of a register, so a period keeps every bit of a line within one sample of the others.
+  set_max_delay $core_period -ignore_clock_latency -from $asynchronous_inputs
+}
 
-# Drop hold checks on the asynchronous inputs, because their arrival has no relation to either clock.
-set_false_path -hold -from $asynchronous_inputs
+# Drop hold checks on the asynchronous inputs in the functional mode, because their arrival has no relation to either clock.
+# The flow keeps them, so that its hold repair also meets the shift mode's removal and hold from a 0 ns arrival.
+if {$::mode eq "func"} {
+  set_false_path -hold -from $asynchronous_inputs
+}
 
 # Crossing between clk_core and clk_ring
 set core_registers [all_registers -clock clk_core]

@@ -1,6 +1,7 @@
 # Implementation constraints
 # The flow leaves scan_en and test_mode free, so that the shift paths are repaired for hold as well.
-set ::mode func
+# Its own mode name keeps the functional periods and budgets, and the hold checks on the resets and CAN RX lines.
+set ::mode flow
 source constraints/mta_clocks.sdc
 source constraints/mta_common.sdc
 source constraints/mta_ports.sdc

@@ -18,11 +18,6 @@ set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3
 set ring_scan_inputs [get_ports {scan_in[15]}]
 set ring_scan_outputs [get_ports {scan_out[15]}]
 
-# Give the asynchronous inputs a clock edge to start from
-# Their real bound is the set_max_delay in the common constraints, so the delay itself is zero.
-set_input_delay {*}$core_side 0.0 [get_ports {can_rx[*] rst_core_n}]
-set_input_delay {*}$ring_side 0.0 [get_ports rst_ring_n]
-
 # Set budgets
 # In shift every port gets 18 ns. Otherwise the links get 2.9 ns in and 3.3 ns out, and the scan ports on clk_core borrow the link budgets.
 if {[info exists ::mode] && $::mode eq "shift"} {
@@ -34,6 +29,19 @@ if {[info exists ::mode] && $::mode eq "shift"} {
 }
 set ring_in 18.0
 set ring_out 18.0
+
+# Time the resets and CAN RX lines
+# In shift they are ordinary inputs with the shift budget, and the reset pins count from the mean arrival of their own domain.
+# Otherwise they start from a clock edge with no delay, because their real bound is the set_max_delay in the common constraints.
+if {$::mode eq "shift"} {
+  set_input_delay {*}$core_side -max $core_in [get_ports {can_rx[*] rst_core_n}]
+  set_input_delay {*}$core_side -min 0.0 [get_ports {can_rx[*] rst_core_n}]
+  set_input_delay {*}$ring_side -max $ring_in [get_ports rst_ring_n]
+  set_input_delay {*}$ring_side -min 0.0 [get_ports rst_ring_n]
+} else {
+  set_input_delay {*}$core_side 0.0 [get_ports {can_rx[*] rst_core_n}]
+  set_input_delay {*}$ring_side 0.0 [get_ports rst_ring_n]
+}
 
 # Core links
 set_input_delay {*}$core_side -max $core_in [concat $pdu_inputs $event_inputs $core_scan_inputs]

@@ -86,7 +86,7 @@ reason = "each reset pin enters a two-flop synchronizer of its own domain"
 scheme = "other"
 from = ["rst_core_n", "rst_ring_n"]
 modes = ["shift"]
-reason = "in test_mode each reset pin drives its domain's resets directly, under the tester's control, and the shift mode times it as an input with the 18 ns shift budget"
+reason = "in test_mode each reset pin drives its domain's resets directly, under the tester's control, and the shift mode times it as an input with the 18 ns shift budget from its domain's mean clock arrival, with recovery and removal checked from 0 ns"
 
 [[crossing]]
 scheme = "synchroniser"
