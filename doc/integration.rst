@@ -125,14 +125,33 @@ Test
 Every flop is a scan flop in one of sixteen chains: ``scan_in[14:0]`` to
 ``scan_out[14:0]`` on ``clk_core`` and ``scan_in[15]`` to ``scan_out[15]`` on
 ``clk_ring``. Hold ``test_mode`` and ``scan_en`` low in functional operation.
-In ``test_mode`` each reset pin drives its domain's resets directly. Shift runs
-at 25 MHz on both clocks, driven from one tester edge.
+In ``test_mode`` each reset pin drives its domain's resets directly. The logic
+follows the pin at once, and the port-stage flops clear at the first clock edge
+with the pin low. Shift runs at 25 MHz on both clocks, driven from one tester
+edge. In capture, pulse ``clk_core`` and ``clk_ring`` in separate tester
+cycles, because hold between the two clocks is not timed.
 
-``scan_en`` is timed in the ``shift`` mode, with only ``test_mode`` held: it
-may change up to 18 ns after the clock edge and must hold for 0 ns, each
-counted from the mean clock arrival at the registers of either clock, so its
-switch between shift and capture needs no wait beyond that budget. The
-``shift`` SDC of the views states it.
+In the ``shift`` mode, with only ``test_mode`` held, the test inputs below are
+timed like every other input. Each may change from 0 to 18 ns after a clock
+edge, counted from the mean clock arrival at the registers that it reaches, and
+recovery, removal, setup and hold are met for that window at both corners.
+The ``shift`` SDC of the views states it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Counted from the registers of
+   * - ``scan_en``
+     - Either clock, because the tester drives both clocks from one edge
+   * - ``rst_core_n``, ``can_rx[15:0]``
+     - ``clk_core``
+   * - ``rst_ring_n``
+     - ``clk_ring``
+
+``scan_en`` therefore needs no wait beyond that window to switch between shift
+and capture, and a reset pin may fall or rise in the same window as any other
+test input.
 
 Antennas
 --------

@@ -80,7 +80,9 @@ What a reset of one domain alone does:
   `Ring crossing`_).
 * ``rst_ring_n`` alone clears the ring station (its request flag, message
   parser, status flags and read buffer) and ``ring_out_*``. The core keeps
-  running. A request that the core had already taken completes. A message that
+  running. A request that the core had already taken completes, but the data
+  of a read is dropped, so a fetch after the reset is answered ``BAD``. A
+  message that
   passes the station while it leaves reset is ignored up to the next start
   byte.
 
@@ -206,7 +208,8 @@ A beat transfers at a rising edge of ``clk_core`` at which ``pdu_valid`` and
 before the beat transfers. ``pdu_ready`` comes from a flop. It falls only when
 the link and skid registers both hold a beat, and the neighbor sends no beat
 while it is low. ``pdu_ready`` is low in reset and during the init sweep. The header is stamped with the time-base value of the cycle in
-which it transfers.
+which it transfers. A PDU beat enters e0 in the cycle after it transfers, later
+only while a slot, a CAN header or an earlier beat holds the arbiter.
 
 .. list-table:: PDU header beat
    :header-rows: 1
@@ -356,7 +359,10 @@ in ``CAN_STATUS.frames``. A stuff error, a dominant CRC delimiter or a bad CRC
 ends the frame without a header and is counted in ``CAN_STATUS``. After the CRC
 delimiter and after any error the channel waits for 10 consecutive recessive
 bits (at the nominal rate) before it accepts the next start of frame. A
-channel that is disabled, or that leaves reset, waits the same way.
+channel that is disabled, or that leaves reset, waits the same way. A channel
+enabled or released from reset during the data phase of an FD frame can take a
+data-phase edge as a start of frame. It then counts an error and can miss the
+frame that follows.
 
 Headers from all channels reach the event pipeline within 64 cycles of their
 frame end, in an order that is free between channels and in frame order within
@@ -368,7 +374,10 @@ Event pipeline
 
 The arbiter merges CAN headers (first) and PDU headers into one event stream
 and leaves every eighth cycle free as a slot. In a slot the arbiter issues one
-configuration access if one is pending, else one deadline-scan token. The block
+pending access of an entry or map register, or a ``TIME_LOW`` read, else one
+deadline-scan token. The other global and CAN registers are read and written in
+the core without a slot, and a read returns the value in the cycle in which the
+core takes the request. The block
 therefore accepts an event in seven of every eight cycles (875 per 1000
 cycles) when the PDU link is always valid.
 
@@ -480,7 +489,9 @@ Deadline scan
 ~~~~~~~~~~~~~
 
 The scan pointer visits the entries 0 to 511 in order, one per scan token, so a
-full sweep takes 4096 cycles when no configuration access takes a slot. The
+full sweep takes 4096 cycles when no configuration access takes a slot. While
+``CONTROL`` bit 0 is 0 no scan token is issued and the pointer keeps its place.
+The
 guard ``G`` is 256 cycles, more than the longest time from a frame end or PDU
 transfer to e0. A scan token with time ``s`` judges an enabled entry whose
 ``missing_reported`` is 0: if ``s - G - A > P + T`` (signed, 49 bits), the
@@ -503,7 +514,9 @@ destination entry). The route number is the source entry index.
   to 1.
 * Match: an event that hits any entry compares its entry index with the
   destination of every valid table entry. Among the matches, the oldest insert
-  is taken and freed, and the others stay. The latency is ``L = t - t_insert``
+  is taken and freed, and the others stay. A taken entry is free from the next
+  cycle, so the insert of an event one or two cycles ahead at e0 can take it.
+  With a full table the matching event's own insert is then refused. The latency is ``L = t - t_insert``
   modulo 2^48, so a destination stamped before its source (frames on two buses)
   gives a saturated latency.
   A destination event that enters e0 one to three cycles after its source event
@@ -661,25 +674,36 @@ passes:
      - The core is in reset or in its init sweep. Nothing was taken. Send again
    * - 4
      - ``ABORTED``
-     - A core reset dropped the last accepted request before it completed.
-       Nothing was taken. Send that request and this message again
+     - A core reset came before the last accepted request was acknowledged.
+       A write may have landed (only ``PERIOD`` and ``TOLERANCE`` keep it
+       across the reset). Send that request and this message again
    * - 5
      - ``BAD``
      - Unknown address, or a write to a read-only register. Nothing was
        taken
 
 When more than one status applies, the first in this order is given:
-``ABORTED``, ``NOT_READY``, then for a fetch ``DONE``, ``BUSY`` or ``BAD``
+``ABORTED``, ``NOT_READY``, then for a fetch ``BUSY``, ``DONE`` or ``BAD``
 (decided when byte 3 passes), and for a write or read ``BUSY``, ``BAD``, then
 ``DONE``. ``ABORTED`` is given once, to the next addressed message of any
 command. A fetch is answered ``BUSY`` while any accepted request, a write
-included, is still in progress.
+included, is still in progress. ``NOT_READY`` and ``ABORTED`` are decided as
+the status byte passes. A fetch answered with either keeps the read buffer, and
+its data bytes carry nothing.
 
 A read places the register's value in the station's read buffer. A new read
 replaces data that was not fetched. A later fetch
 message returns it in bytes 3 to 7 with status ``DONE`` and empties the buffer.
 A fetch with no read outstanding returns ``BAD``. A write is complete when the
 next message addressed to the station is not answered ``BUSY``.
+
+An accepted request stays in progress for at most 10 ``clk_ring`` cycles,
+counted from the cycle in which its status byte enters the station, and at
+most 7 for the global and CAN registers that take no slot. A message whose
+byte 1 enters that many cycles later or after, or a fetch whose byte 3 does,
+is then not answered ``BUSY``. The bound covers the handshake, the wait for a
+slot and the write-back. It holds with ``clk_ring`` at 25 MHz and ``clk_core``
+at 110 MHz or more, while the core is out of reset and its init sweep.
 
 Ring crossing
 ~~~~~~~~~~~~~
@@ -698,8 +722,8 @@ reset the core ignores the request flag until it has seen it low.
 Configuration against traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Configuration accesses travel through the pipeline in slots, in the order in
-which they were accepted. Writes of entry control, counts and jitter are seen by
+Accesses of entry and map registers and ``TIME_LOW`` reads travel through the
+pipeline in slots, in the order in which they were accepted. Writes of entry control, counts and jitter are seen by
 every event behind them and overwrite the result of every token ahead of them.
 A read returns the value after every token ahead of it. A map write is seen by
 every event that enters after the slot.
@@ -708,7 +732,8 @@ Registers
 ---------
 
 Addresses are 14 bits and registers 32 bits. Entry registers repeat for the
-512 entries at the address base plus the entry index.
+512 entries at the address base plus the entry index. Reserved bits are ignored
+when written and read as 0.
 
 .. list-table:: Entry registers
    :header-rows: 1

@@ -55,8 +55,12 @@ domain, whose reset comes from a flop and is applied to the flops' asynchronous
 reset pins, and they leave reset one edge after it. Recovery and removal of the
 logic reset are therefore ordinary timed paths, and no logic output changes
 inside the setup window of a port flop. In ``test_mode`` the reset pin drives
-both resets directly, so that the tester controls them, and in ``shift`` the
-reset pins are timed as ordinary inputs with the shift budget of 18 ns.
+both resets directly, so that the tester controls them. In ``shift`` the reset
+pins and the CAN RX lines are timed as ordinary inputs with the shift budget of
+18 ns late and 0 ns early, from the mean clock arrival of their own domain, so
+recovery and removal at every flop are checked for the tester's window. The
+flow keeps the hold checks on these pins for its repair, and ``func`` replaces
+them with the one-period bound of an asynchronous input.
 
 Clock uncertainty is 40 ps for hold and 250 ps for setup in every mode, with
 5% OCV derates, early and late, on cells and nets. Timing is signed off at the
@@ -298,8 +302,9 @@ counts and the flags close the one-cycle loop through the write-back register.
 The route memory uses the same pattern by route number.
 
 Every eighth cycle is a slot that the arbiter leaves free of events. A slot
-carries a configuration access if the ring has one pending, else a deadline
-scan token. The block therefore accepts seven events in eight cycles
+carries a pending access of an entry or map register, or a ``TIME_LOW`` read,
+else a deadline scan token. The core reads and writes the other registers
+without a slot. The block therefore accepts seven events in eight cycles
 (105 M events/s, 875 per 1000 cycles), which is the requirement exactly. The
 deadline scan visits one entry per scan token, so the 512 entries take 4096
 cycles (34 us) when no configuration access takes a slot.
