@@ -76,8 +76,8 @@ What a reset of one domain alone does:
   than those that the init sweep clears are kept. The ring station sees the
   core as not ready for as long as the core is in reset or in its init sweep,
   answers every message addressed to it with status ``NOT_READY``, and drops a
-  request that it had accepted but that the core had not yet taken (see
-  `Ring crossing`_).
+  request that it had accepted but that the core had not yet acknowledged
+  (see `Ring crossing`_).
 * ``rst_ring_n`` alone clears the ring station (its request flag, message
   parser, status flags and read buffer) and ``ring_out_*``. The core keeps
   running. A request that the core had already taken completes, but the data
@@ -711,8 +711,9 @@ Ring crossing
 The station passes an accepted request to the core by a four-phase handshake.
 The station's address and data register has no reset, and only the request
 flag is reset. The core copies address and data when it sees the request,
-executes the access in the next slot, and raises the acknowledge after the
-write has landed (e8) or the read data is back. It holds the acknowledge until
+executes an access of an entry or map register or a ``TIME_LOW`` read in the
+next slot and any other access at once, and raises the acknowledge after the
+write has landed or the read data is back. It holds the acknowledge until
 the request falls. After a reset of either side the station waits for a
 synchronized acknowledge of 0 before it raises a new request. If the station
 sees the core in reset while its request is up and not yet acknowledged, it
