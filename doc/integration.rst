@@ -47,15 +47,16 @@ the PDU inputs may arrive up to 2.9 ns after the clock edge, and the event
 outputs must be captured 3.3 ns before it. Drive every input with at least the
 strength of ``sg13g2_buf_2``, and keep each output's load near 10 fF.
 
-The top's clock tree must allow for the block's insertion delay. In release
-1.5 (run 38) stepping A's ``clk_core`` registers see the clock a mean
-2.74 ns after the ``clk_core`` pin at the slow corner, 1.75 ns at the
-typical corner and 1.18 ns at the fast corner, and its ``clk_ring``
-registers 1.38, 0.85 and 0.54 ns after the ``clk_ring`` pin. Stepping B's
-are 2.74, 1.75 and 1.18 ns for ``clk_core`` and 1.46, 0.89 and 0.56 ns for
-``clk_ring``. Release 1.4's were 3.06, 1.95 and 1.31 ns for ``clk_core``,
-release 1.3's 3.26, 2.09 and 1.42 ns, and release 1.2's 3.00, 1.94 and
-1.33 ns. Each stepping's Liberty views are written from its own layout.
+The top's clock tree must allow for the block's insertion delay. In run 39
+(commit a3a0305) stepping A's ``clk_core`` registers see the clock a mean
+2.73 ns after the ``clk_core`` pin at the slow corner, 1.73 ns at the
+typical corner and 1.17 ns at the fast corner, and its ``clk_ring``
+registers 1.43, 0.87 and 0.56 ns after the ``clk_ring`` pin. Stepping B's
+are 2.72, 1.73 and 1.16 ns for ``clk_core`` and 1.41, 0.87 and 0.55 ns for
+``clk_ring``.
+Release 1.5's were 2.74, 1.75 and 1.18 ns for ``clk_core`` and 1.38, 0.85
+and 0.54 ns for ``clk_ring``, and release 1.4's 3.06, 1.95 and 1.31 ns for
+``clk_core``. Each stepping's Liberty views are written from its own layout.
 
 Steppings
 ---------
@@ -76,25 +77,29 @@ that keeps the clock tree, the SRAMs and every flop in place.
      - 40 ps
      - 1.2 ns
      - ``build/flow/handoff`` (``make views``)
-     - Release 1.5 (run 38), ``SIGNOFF PASS`` in ``make signoff`` and at
-       the release bars: setup +0.0625 ns at the slow corner, hold
-       +0.0504 ns at the fast corner, no pin over 1.2 ns, port skew 0.329 ns
-       in the functional mode and 0.833 ns in the shift mode, clock pin slew
-       132.6 ps
+     - Run 39 (commit a3a0305): every check of the sign-off command passed
+       but the record, which the new shift-mode constraints moved and which
+       was then renewed from this run. Setup +0.049 ns at the slow corner,
+       hold +0.050 ns at the fast corner, no pin over 1.2 ns, port skew
+       0.319 ns in the functional mode and 0.782 ns in the shift mode, clock
+       pin slew 133.5 ps, removal from the reset pins in the shift mode
+       +0.309 ns
    * - B
      - 60 ps
      - 0.8 ns
      - ``build/flow/b/handoff`` (``make views-b``)
-     - Release 1.5 (run 38), ``SIGNOFF PASS`` in ``make signoff`` and at
-       the release bars: setup +0.0916 ns at the slow corner, hold
-       +0.0491 ns at the fast corner with 60 ps of uncertainty, no pin over
-       0.8 ns (worst 0.788 ns), port skew 0.336 ns in the functional mode
-       and 0.865 ns in the shift mode, clock pin slew 138.4 ps, every clock
-       wire of stepping A kept, 0.69% of the instances touched by the ECO
+     - Run 39: every check passed but the record, as in stepping A. Setup
+       +0.0035 ns at the slow corner, hold +0.047 ns at the fast corner with
+       60 ps of uncertainty, no pin over 0.8 ns (worst 0.791 ns), port skew
+       0.312 ns in the functional mode and 0.761 ns in the shift mode, clock
+       pin slew 140.4 ps, removal from the reset pins in the shift mode
+       +0.290 ns, every clock wire of stepping A kept, 0.68% of the
+       instances touched by the ECO
 
 Release 1.5 (commit 74997f5) is the last release with ``SIGNOFF PASS`` in
-both steppings. Its views differ from release 1.4's in the clock latencies
-above.
+both steppings, but its shift mode gave the reset pins no input budget and
+no removal check. No run of the current constraints has ``SIGNOFF PASS`` in
+one sign-off run yet.
 
 Each stepping's views folder holds the flow's SDC (``mta.sdc``) and one for
 each mode (``mta_func.sdc``, ``mta_shift.sdc``). Stepping B's add
@@ -104,8 +109,8 @@ Power
 -----
 
 At the typical corner with the workload's activity the block draws 61.2 mW
-in each stepping, 16.1 mW of it in the clock group in stepping A and
-16.2 mW in stepping B (release 1.5, run 38; release 1.2 drew 125.7 mW).
+in each stepping, 16.1 mW of it in the clock group (run 39; release 1.2
+drew 125.7 mW).
 
 The block's supply pins VDD and VSS are on TopMetal1. Connect them from the
 chip's TopMetal2 grid with vias only. TopMetal2 is the chip's, and the block
@@ -164,7 +169,7 @@ that check and broke the limit in the GDS. Tied SRAM inputs keep their short
 nets to their own tie cells. The plan gives the rule.
 Both steppings' GDS pass the kit's stricter antenna deck, which credits a
 diode only on the layers that join it to the gate: no gate is over 220, and
-one in each stepping lies between 200 and 220 (release 1.5, run 38). No SRAM input is flagged. The sign-off
+two in stepping A and none in stepping B lie between 200 and 220 (run 39), one of them an SRAM address input of ``u_timing_unit.u_jitter`` at 204.0, named by the nearest pin and not traced. The sign-off
 antenna check, which is OpenROAD's, passes as well. If your flow adds wires
 to the block's pins, your own antenna check covers them.
 

@@ -252,6 +252,22 @@ corner, and 16.1 mW in the clock group. The read clock pin of
 the global routes, against the rule that an SRAM clock pin is never later
 than its registers, and setup and hold at that macro are met at sign-off.
 
+In run 39 the flow's hold repair also covers the reset pins and CAN receive
+lines (see *Clocks, resets and modes*), and the tree is release 1.5's: a mean
+insertion of 2.669 ns and the port registers within 0.399 ns of the mean at
+the clock-tree stage. On the global routes the balance stage reads every
+``clk_core`` register within 0.720 ns and moves four port registers, which
+then read 0.277 ns. On the extracted routes before the repair stage every
+register reads 0.781 ns and the port registers 0.320 ns, and the repair
+stage moves no clock gate, no register and no SRAM clock pin; it clocks four
+launch registers earlier. Sign-off reads 0.319 ns in the functional mode and
+0.782 ns in the shift mode at the slow corner, a mean insertion of 2.727 ns,
+133.5 ps at the worst clock pin at the typical corner, and 16.1 mW in the
+clock group. On the global routes the read clock pins of the four map ways
+read 0.47, 0.59, 0.16 and 0.25 ns later than their earliest read registers,
+with no clock net in reach of the balance stage; setup and hold at those
+macros are met at sign-off.
+
 The clock-tree stage reports each figure in its log (``clk_core arrival``,
 ``port registers``, ``tap chains tuned``, ``trunk balanced``, ``clock pin slew
 at the typical corner`` and the clock power with default activity from a

@@ -352,3 +352,12 @@ the 1.788 mm2 of macros.
      - 0
      - 0
      - as run 34
+   * - `39 <39-shift-reset-timing.rst>`_
+     - 0f07b1c, flow of a3a0305 (constraints of d0d2e88), bench of 27af454, fresh clone
+     - ``make signoff`` of both steppings with the reset pins and CAN receive lines timed in the shift mode (18 ns budget, recovery, removal and hold): every check but the record passed in both steppings, every own check passed; the record failed on the excepted endpoints and the longest ``set_max_delay``, which the new constraints moved, and was renewed from this run
+     - +0.049 (A), +0.0035 (B)
+     - 0.00
+     - +0.0502 (A), +0.0473 (B, 60 ps)
+     - 0
+     - 0
+     - as run 34

@@ -10,7 +10,7 @@ valid/ready link. The block is one flat level in IHP SG13G2 at 120 MHz with 14
 SRAM macros. Stepping A is implemented first; stepping B tightens hold and
 transition margins by an ECO on stepping A's routed database.
 
-![Routed layout, run 38 (release 1.5)](runs/38-routed.png)
+![Routed layout, run 39](runs/39-routed.png)
 
 The L-shaped outline leaves the northeast notch to the host-interface
 neighbor. The boxes are the SRAMs, arranged along the event pipeline: CAN
@@ -22,17 +22,48 @@ event banks at the southeast under the event pins.
 
 ## Status
 
-Release 1.5 is built at commit 74997f5 (RTL frozen at 0f07b1c) and recorded
-at the commit that holds this README. Run 38 (`runs/38-release-1.5.rst`) is
-one `make signoff` in a fresh clone of 74997f5 with an empty `build/`, an
-empty home and the locked limits beside the checkout, 4 h 19 min on 8
-threads, followed by `signoff run --release` on both steppings' databases in
-the same clone. Both steppings gave `SIGNOFF PASS` in the one `make signoff`,
-with the record, the lock and the mutant check passing and no pending row,
-and every own check passed, the clock wiring and the strict antenna deck
-included. At the release bars both steppings gave `SIGNOFF PASS` as well.
-Release 1.5 is therefore signed off, and it replaces release 1.2 as the last
-release with `SIGNOFF PASS`.
+The figures of this section come from run 39 (`runs/39-shift-reset-timing.rst`),
+one `make signoff NUM_CORES=8` in a fresh clone of commit a3a0305 with an
+empty `build/`, an empty home and the locked limits beside the checkout,
+6 h 0 min on 8 threads (15:31 to 21:32, with two record runs of about an hour each beside it). Its constraints (commit d0d2e88) time the reset pins
+`rst_core_n` and `rst_ring_n` and the CAN receive lines in the shift mode as
+inputs with the specification's shift budget of 0 to 18 ns, from the mean
+clock arrival of their own domain, with recovery, removal, setup and hold
+checked. Release 1.5's constraints gave the reset pins an input delay of
+0 ns and no removal or hold check in any mode, so its shift mode did not
+hold the reset pins to the shift budget.
+
+In run 39 every check of the sign-off command passed in both steppings but
+the record, and every own check passed:
+
+- Stepping A: `SIGNOFF FAIL mta: 29 passed; failed: record; not applicable:
+  frozen, rebuilt, levels, faults`.
+- Stepping B: `SIGNOFF FAIL mta_b: 30 passed; failed: record; not applicable:
+  rebuilt, levels, faults`. Its setup slack is +0.0035 ns at the slow corner
+  (release 1.5: +0.092 ns) and its worst transition 0.791 ns against 0.8 ns:
+  met, with little margin (see the open items).
+- The record failed on two figures in each stepping, both moved by the new
+  constraints: the exceptions now cover 372 endpoints, where
+  `runs/signoff.csv` held release 1.5's 10,792, and the longest
+  `set_max_delay` is 8.333 ns, where it held 48.333 ns. No other recorded figure moved by
+  more than its 2%.
+- `runs/signoff.csv` was then renewed from run 39's databases by
+  `signoff run ... --record` with the checks that give figures. A second run of those checks without `--record`, on the same databases
+  with the renewed file, then passed the record in each stepping (15 of 15
+  items).
+- In the shift mode, removal from `rst_core_n` is met by +0.309 ns at the
+  fast corner (5,089 endpoints) and from `rst_ring_n` by +0.611 ns (17
+  endpoints); hold from the reset pins to their synchronizers by +0.415 and
+  +0.109 ns and from `can_rx` by +0.160 ns; recovery by +17.1 ns at the slow
+  corner, all in stepping A. Stepping B, with 60 ps of hold uncertainty,
+  reads removal +0.290 and +0.469 ns, hold +0.401, +0.072 and +0.140 ns,
+  and recovery +17.1 ns.
+
+So the design at this commit has no run with `SIGNOFF PASS` in one
+`signoff run`: that needs a new `make signoff` with the renewed record, which
+is open. Release 1.5 (74997f5) stays the last release with `SIGNOFF PASS`,
+with the shift-mode gap above. Every check that run 39 made passed apart
+from the record.
 
 ### Release 1.5
 
@@ -134,7 +165,7 @@ are not `SIGNOFF PASS`:
 So release 1.3 is `SIGNOFF OPEN` for both steppings, with mutants as the one
 open item; release 1.2 (8599e3c, run 22) stayed the last release with
 `SIGNOFF PASS` until release 1.5. `runs/28-release-1.3.rst` gives the details. The figures
-below come from runs 38 and 34 unless their source says otherwise.
+below come from runs 39, 38 and 34 unless their source says otherwise.
 
 ### Clock power
 
@@ -197,45 +228,47 @@ share, scan flush, reset from an unknown start, no TopMetal2, the strict
 antenna deck and the power breakdown. Its repair stage ran five of up to six
 rounds and stopped once no pin was over 0.8 ns (run 34).
 
-| Target (specification), stepping A | Required | Release 1.5 (run 38) | Run 34 (release 1.4) | Release 1.2 (run 22) |
+| Target (specification), stepping A | Required | Run 39 | Release 1.5 (run 38) | Run 34 (release 1.4) |
 |---|---|---|---|---|
-| `clk_core` setup at the slow corner | 8.333 ns, slack >= 0 | +0.0625 ns | +0.016 ns | +0.040 ns |
-| Hold, 40 ps uncertainty | slack >= 0 | +0.050 ns at the fast corner, +0.082 typical, +0.096 slow, met in both modes, output hold +0.133 ns | +0.051 ns at the fast corner, +0.122 typical, +0.222 slow, met in both modes, output hold +0.137 ns | +0.051 / +0.083 / +0.109 ns |
-| `scan_en` in shift, 18 ns budget, 40 ns period | slack >= 0 | shift setup +7.152 ns, hold +0.050 ns at the fast corner | shift setup +7.215 ns, hold +0.051 ns at the fast corner over all paths | +5.418 / +0.051 ns |
-| Throughput | >= 875 events per 1000 cycles | 875 | 875 (bench run `workload`) | 875 |
-| Max transition | 1.2 ns | no pin over | no pin over; worst 1.167 ns at the slow corner (`_164685_/A`) on the repair stage's extraction, 33 ps under | 1.156 ns |
+| `clk_core` setup at the slow corner | 8.333 ns, slack >= 0 | +0.049 ns | +0.0625 ns | +0.016 ns |
+| Hold, 40 ps uncertainty | slack >= 0 | +0.050 ns at the fast corner, +0.082 typical, +0.090 slow, met in both modes, output hold +0.145 ns | +0.050 ns at the fast corner, +0.082 typical, +0.096 slow, met in both modes, output hold +0.133 ns | +0.051 ns at the fast corner, +0.122 typical, +0.222 slow, met in both modes, output hold +0.137 ns |
+| `scan_en` in shift, 18 ns budget, 40 ns period | slack >= 0 | shift setup +7.184 ns, hold +0.050 ns at the fast corner | shift setup +7.152 ns, hold +0.050 ns at the fast corner | shift setup +7.215 ns, hold +0.051 ns at the fast corner over all paths |
+| Reset pins and CAN receive lines in shift, 0 to 18 ns from their domain's mean clock arrival | recovery, removal, setup and hold slack >= 0 | removal +0.309 ns (`rst_core_n`, 5,089 endpoints) and +0.611 ns (`rst_ring_n`), hold +0.415 / +0.109 ns into the reset synchronizers and +0.160 ns from `can_rx`, at the fast corner; recovery +17.125 ns, setup +17.137 ns at the slow corner | not held to the budget: 0 ns input delay, no removal or hold check | the same as release 1.5 |
+| Throughput | >= 875 events per 1000 cycles | 875 | 875 | 875 (bench run `workload`) |
+| Max transition | 1.2 ns | no pin over | no pin over | no pin over; worst 1.167 ns at the slow corner (`_164685_/A`) on the repair stage's extraction, 33 ps under |
 | Capacitance | Liberty's limits | no pin over | no pin over | no pin over |
-| Clock pin slew at the typical corner | 150 ps | 132.6 ps worst | 134.8 ps worst | 135.3 ps |
-| Skew at port registers, functional mode | 0.5 ns from the mean | 0.329 / 0.228 / 0.190 ns at slow / typical / fast; no register over | 0.279 ns at slow, 0.218 ns typical, 0.201 ns fast; no register over | 0.341 / 0.245 / 0.179 ns |
-| Skew at port registers, shift mode (every register) | 1.2 ns from the mean | 0.833 / 0.516 / 0.331 ns; no register over | 0.904 ns at slow, 0.656 ns typical, 0.499 ns fast; no register over | passed, figure not recorded |
-| Hold buffers | < 10% of cell area | 1.87% (1,387 cells) | 2.31% (1,730 cells), `make hold-share` | 2.91% |
-| Antenna, kit's stricter deck | no gate over 220 | none over 220, one SRAM gate between 200 and 220 (204.0, not traced) | none over 220, one between 200 and 220, `make strict-antenna` | none over 220, one over 200 |
-| No TopMetal2 shape | none | none | none, widest TopMetal1 shape 2.2 um, `make topmetal2` | none |
-| Scan flush, reset from an unknown start | every chain, no unknown control output | passed | 16 chains flushed on the final netlist; no unknown output | the same |
-| Outline | 6.57 to 6.64 mm2 | the same | 3879.36 x 1710 um L, 6.63 mm2 bounding box | the same |
-| Static IR drop | <= 3% per rail | 0.100% (1.20 mV) | 0.157% (1.88 mV), fed only where assumed chip TopMetal2 straps cross the block's straps | 0.25% |
-| Power (workload, typical corner) | reported; clock group 46 mW at most | 61.2 mW, 16.1 mW of it in the clock group | 62.5 mW, 17.4 mW of it in the clock group | 125.7 / 66.1 mW |
+| Clock pin slew at the typical corner | 150 ps | 133.5 ps worst | 132.6 ps worst | 134.8 ps worst |
+| Skew at port registers, functional mode | 0.5 ns from the mean | 0.319 / 0.222 / 0.192 ns at slow / typical / fast; no register over | 0.329 / 0.228 / 0.190 ns at slow / typical / fast; no register over | 0.279 ns at slow, 0.218 ns typical, 0.201 ns fast; no register over |
+| Skew at port registers, shift mode (every register) | 1.2 ns from the mean | 0.782 / 0.478 / 0.303 ns; no register over | 0.833 / 0.516 / 0.331 ns; no register over | 0.904 ns at slow, 0.656 ns typical, 0.499 ns fast; no register over |
+| Hold buffers | < 10% of cell area | 1.87% (1,391 cells) | 1.87% (1,387 cells) | 2.31% (1,730 cells), `make hold-share` |
+| Antenna, kit's stricter deck | no gate over 220 | none over 220, two between 200 and 220 (an SRAM gate of `u_timing_unit.u_jitter` at 204.0, not traced; `place26875/A` at 200.4) | none over 220, one SRAM gate between 200 and 220 (204.0, not traced) | none over 220, one between 200 and 220, `make strict-antenna` |
+| No TopMetal2 shape | none | none | none | none, widest TopMetal1 shape 2.2 um, `make topmetal2` |
+| Scan flush, reset from an unknown start | every chain, no unknown control output | passed | passed | 16 chains flushed on the final netlist; no unknown output |
+| Outline | 6.57 to 6.64 mm2 | the same | the same | 3879.36 x 1710 um L, 6.63 mm2 bounding box |
+| Static IR drop | <= 3% per rail | 0.104% (1.25 mV) | 0.100% (1.20 mV) | 0.157% (1.88 mV), fed only where assumed chip TopMetal2 straps cross the block's straps |
+| Power (workload, typical corner) | reported; clock group 46 mW at most | 61.2 mW, 16.1 mW of it in the clock group | 61.2 mW, 16.1 mW of it in the clock group | 62.5 mW, 17.4 mW of it in the clock group |
 | DRC, LVS | clean | clean | clean | clean |
-| Size | about 32,000 cells, 14 SRAMs | 51,220 logic cells, 74,061 placed; 14 SRAMs | 51,220 logic cells (106,334 out of synthesis with ABC's buffers), 74,642 placed; 14 SRAMs | 50,908 logic cells |
-| Correlator depth | 16 to 28 | 16 | 16 (run 02) | 16 |
-| Bench coverage | 90% of lines and branches | 99.2% of lines, 98.4% of branches by the design's own runs | 99.25% of lines, 98.64% of branches; with run 35's bench 99.2% and 98.4% by the design's own runs | the same |
-| Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 17 of 20 in control logic, by the design's own bench, in `make signoff` and at the release bars (18 of 20 in stepping B's `make signoff` check) | 25 of 30, 17 of 20 in control logic: open on its pending row; with run 35's bench 26 of 30 and 17 of 20 (mutant check alone) | 26 of 30, 18 of 20 |
+| Size | about 32,000 cells, 14 SRAMs | 51,220 logic cells, 74,056 placed; 14 SRAMs | 51,220 logic cells, 74,061 placed; 14 SRAMs | 51,220 logic cells (106,334 out of synthesis with ABC's buffers), 74,642 placed; 14 SRAMs |
+| Correlator depth | 16 to 28 | 16 | 16 | 16 (run 02) |
+| Bench coverage | 90% of lines and branches | 99.2% of lines, 98.4% of branches by the design's own runs | 99.2% of lines, 98.4% of branches by the design's own runs | 99.25% of lines, 98.64% of branches; with run 35's bench 99.2% and 98.4% by the design's own runs |
+| Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 17 of 20 in control logic | 26 of 30, 17 of 20 in control logic, by the design's own bench, in `make signoff` and at the release bars (18 of 20 in stepping B's `make signoff` check) | 25 of 30, 17 of 20 in control logic: open on its pending row; with run 35's bench 26 of 30 and 17 of 20 (mutant check alone) |
 
-| Target (specification), stepping B: 60 ps hold, 0.8 ns transition | Required | Release 1.5 (run 38) | Run 34 (release 1.4) | Release 1.2 (run 22) |
+| Target (specification), stepping B: 60 ps hold, 0.8 ns transition | Required | Run 39 | Release 1.5 (run 38) | Run 34 (release 1.4) |
 |---|---|---|---|---|
-| `clk_core` setup at the slow corner | 8.333 ns, slack >= 0 | +0.092 ns | +0.066 ns | +0.017 ns |
-| Hold, 60 ps uncertainty | slack >= 0 | +0.049 ns at the fast corner, +0.074 slow, met in both modes, output hold +0.106 ns | +0.048 ns at the fast corner, +0.199 slow, met in both modes, output hold +0.117 ns | +0.052 / +0.068 / +0.093 ns |
-| Max transition | 0.8 ns | no pin over, worst 0.788 ns at the slow corner (`_097900_/A1`), 12 ps under | no pin over, worst 0.778 ns at the slow corner (`_124543_/A`), 22 ps under | 0.772 ns |
+| `clk_core` setup at the slow corner | 8.333 ns, slack >= 0 | +0.0035 ns (3.5 ps) | +0.092 ns | +0.066 ns |
+| Hold, 60 ps uncertainty | slack >= 0 | +0.047 ns at the fast corner, +0.100 typical, +0.147 slow, met in both modes, output hold +0.130 ns | +0.049 ns at the fast corner, +0.074 slow, met in both modes, output hold +0.106 ns | +0.048 ns at the fast corner, +0.199 slow, met in both modes, output hold +0.117 ns |
+| Reset pins and CAN receive lines in shift, 0 to 18 ns from their domain's mean clock arrival | recovery, removal, setup and hold slack >= 0, 60 ps hold uncertainty | removal +0.290 ns (`rst_core_n`) and +0.469 ns (`rst_ring_n`), hold +0.401 / +0.072 ns into the reset synchronizers and +0.140 ns from `can_rx`, at the fast corner; recovery +17.088 ns at the slow corner | not held to the budget: 0 ns input delay, no removal or hold check | the same as release 1.5 |
+| Max transition | 0.8 ns | no pin over, worst 0.791 ns at the slow corner (`_189851_/A2`), 8.9 ps under | no pin over, worst 0.788 ns at the slow corner (`_097900_/A1`), 12 ps under | no pin over, worst 0.778 ns at the slow corner (`_124543_/A`), 22 ps under |
 | Capacitance | Liberty's limits | no pin over | no pin over | no pin over |
-| Clock pin slew at the typical corner | 150 ps | 138.4 ps worst (132.6 ps in stepping A) | 142.5 ps worst (134.8 ps in stepping A) | 138.7 ps |
-| Skew at port registers | 0.5 ns functional, 1.2 ns shift, from the mean | 0.336 / 0.232 / 0.196 ns functional, 0.865 / 0.537 / 0.346 ns shift | 0.278 / 0.219 / 0.201 ns functional, 0.898 / 0.654 / 0.498 ns shift, at slow / typical / fast | 0.332 ns at slow |
-| Clock tree, SRAMs and flops | kept as in stepping A | kept: `frozen` passed, no flop or SRAM changed (`make eco-changes`), every clock net kept (`make clock-wiring`, 3,124 nets) | kept: `frozen` passed, no flop or SRAM moved or resized (`make eco-changes`), every clock net with stepping A's pins, segments and vias (`make clock-wiring`, 3,196 nets) | kept |
-| Touched instances | <= 5% | 0.69% (509 of 74,075) | 0.73% (547 of 74,656) | 0.66% |
-| Hold buffers | < 10% of cell area | 1.93% (1,446 cells) | 2.37% (1,785 cells) | 2.97% |
-| Antenna, kit's stricter deck | no gate over 220 | none over 220, one between 200 and 220 (200.4) | none over 220, none between 200 and 220 | none over 220, one over 200 |
+| Clock pin slew at the typical corner | 150 ps | 140.4 ps worst (133.5 ps in stepping A) | 138.4 ps worst (132.6 ps in stepping A) | 142.5 ps worst (134.8 ps in stepping A) |
+| Skew at port registers | 0.5 ns functional, 1.2 ns shift, from the mean | 0.312 / 0.224 / 0.194 ns functional, 0.761 / 0.466 / 0.294 ns shift | 0.336 / 0.232 / 0.196 ns functional, 0.865 / 0.537 / 0.346 ns shift | 0.278 / 0.219 / 0.201 ns functional, 0.898 / 0.654 / 0.498 ns shift, at slow / typical / fast |
+| Clock tree, SRAMs and flops | kept as in stepping A | kept: `frozen` passed, no flop or SRAM changed (`make eco-changes`), every clock net kept (`make clock-wiring`, 3,122 nets) | kept: `frozen` passed, no flop or SRAM changed (`make eco-changes`), every clock net kept (`make clock-wiring`, 3,124 nets) | kept: `frozen` passed, no flop or SRAM moved or resized (`make eco-changes`), every clock net with stepping A's pins, segments and vias (`make clock-wiring`, 3,196 nets) |
+| Touched instances | <= 5% | 0.68% (500 of 74,070) | 0.69% (509 of 74,075) | 0.73% (547 of 74,656) |
+| Hold buffers | < 10% of cell area | 1.95% (1,459 cells) | 1.93% (1,446 cells) | 2.37% (1,785 cells) |
+| Antenna, kit's stricter deck | no gate over 220 | none over 220, none between 200 and 220 | none over 220, one between 200 and 220 (200.4) | none over 220, none between 200 and 220 |
 | No TopMetal2 shape, scan flush, reset from an unknown start | as stepping A | passed | passed | passed |
-| Static IR drop | <= 3% per rail | 0.098% (1.18 mV) | 0.159% (1.91 mV) | 0.25% |
-| Power (workload, typical corner) | reported; clock group 46 mW at most | 61.2 mW, 16.2 mW of it in the clock group | 62.6 mW, 17.4 mW of it in the clock group | 125.8 / 66.2 mW |
+| Static IR drop | <= 3% per rail | 0.102% (1.22 mV) | 0.098% (1.18 mV) | 0.159% (1.91 mV) |
+| Power (workload, typical corner) | reported; clock group 46 mW at most | 61.2 mW, 16.1 mW of it in the clock group | 61.2 mW, 16.2 mW of it in the clock group | 62.6 mW, 17.4 mW of it in the clock group |
 | DRC, LVS, equivalence to the frozen RTL | clean, equal | clean, equal | clean, equal | clean, equal |
 
 ### Release 1.2
@@ -335,12 +368,21 @@ inputs changes.
 
 ## Open items
 
-- The bench's twelve runs took up to 42 s together inside the sign-off runs
-  of run 38 on a loaded machine, over the 40 s that the sign-off command advises
-  and over the 30 s aimed at. The `deadline` run's long-interval check needs
-  3 x 2^20 cycles of the time base, and the design alone takes 27.0 s to
-  simulate them (run 35's profile). In run 38 the gate-level check and the
-  mutant check passed with it inside `make signoff` with no time-out.
+- No run of the current constraints has `SIGNOFF PASS` in one sign-off run:
+  run 39 failed only the record, which was then renewed from it and passes
+  with the committed `runs/signoff.csv` in a run of the figure-giving checks
+  on run 39's databases. A new `make signoff` in a fresh clone is open.
+- The strict antenna deck lists two gates between 200 and 220 in stepping A
+  of run 39 (the SRAM input of `u_timing_unit.u_jitter` at 204.0, not traced,
+  and `place26875/A` at 200.4) and none in stepping B, within the 220 that
+  may stand.
+- The bench's twelve runs took 49 s together inside stepping A's sign-off
+  run of run 39 on a loaded machine (run 38: up to 42 s), over the 40 s that
+  the sign-off command advises and over the 30 s aimed at. The `deadline`
+  run's long-interval check needs 3 x 2^20 cycles of the time base, and the
+  design alone takes 27.0 s to simulate them (run 35's profile). In runs 38
+  and 39 the gate-level check and the mutant check passed with it inside
+  `make signoff` with no time-out.
 - The mutant check leaves survivors 0, 3, 4 and 18 over all modules (26 of
   30). Their reasons are in run 30: survivor 3 is equal by structure and
   survivor 18 (a receiver's tick gate held open) changes no port, both by
@@ -358,12 +400,13 @@ inputs changes.
   still rises at the typical corner (run 38: from 132.6 to 138.4 ps; run 34:
   from 134.8 to 142.5 ps), because data wires beside the held clock wires
   change their coupling (run 32). It stays under 150 ps.
-- The read clock pin of `u_id_map.u_map_way3` stays 0.218 ns later than its
-  earliest read register on the global routes (runs 36 to 38), against the
-  plan's rule that an SRAM clock pin is never later than its registers;
-  setup and hold at that macro are met at sign-off. The functional port
-  skew rose from 0.279 ns (run 34) to 0.329 ns at the slow corner in release
-  1.5, within 0.5 ns.
+- On run 39's global routes the read clock pins of the four map ways
+  (`u_id_map.u_map_way0` to `3`) read 0.47, 0.59, 0.16 and 0.25 ns later
+  than their earliest read registers, and the balance stage found no clock
+  net in reach (runs 36 to 38 named way 3 at 0.218 ns), against the plan's
+  rule that an SRAM clock pin is never later than its registers; setup and
+  hold at those macros are met at sign-off. The functional port skew is
+  0.319 ns at the slow corner in run 39 (run 34: 0.279 ns), within 0.5 ns.
 - The tree builder's 787 dummy loads (0.85 mW) stay. Without them the stage
   stopped because the pruning after a gate's climb removed tap stages (now
   refused), and on the balance stage's global routes 27 clock nets had a
@@ -388,16 +431,19 @@ inputs changes.
   nearest to it along the pin edge, marked as not traced; the gates lie
   about 50 um inside the macro, so that name can be wrong (run 18 shows it
   on run 16's GDS). No SRAM gate is flagged in release 1.2 or 1.3.
-- Stepping B's worst transition is 0.788 ns against 0.8 ns at the slow
-  corner in release 1.5 (run 38, 12 ps under, at `_097900_/A1`; run 34: 0.778 ns), though
-  its repair stage works to 30 ps under the limit; the stage stopped after
-  its fourth round with no pin over the constraint. In run 34 stepping A's
-  worst transition was 1.167 ns against 1.2 ns on the repair stage's
-  extraction.
+- Stepping B's worst transition is 0.791 ns against 0.8 ns at the slow
+  corner in run 39 (8.9 ps under, at `_189851_/A2`; release 1.5: 0.788 ns),
+  though its repair stage works to 30 ps under the limit, and its setup slack
+  is +0.0035 ns at the slow corner (release 1.5: +0.092 ns). The repair stage
+  ran four rounds, touched 500 instances and ended with no pin over its
+  constraint; the cause of the smaller setup margin was not traced. In run 34
+  stepping A's worst transition was 1.167 ns against 1.2 ns on the repair
+  stage's extraction.
 - Stepping A's setup still closes only in the repair stage after routing: in
-  release 1.5 (runs 37 and 38) that stage started from -0.173 ns on 5 endpoints at the slow corner
-  and clocked 7 launch registers earlier (run 34: -0.047 ns on 3 endpoints,
-  7).
+  run 39 that stage started from -0.275 ns on 7 endpoints at the slow corner
+  and clocked 4 launch registers earlier, and sign-off reads +0.049 ns
+  (release 1.5, runs 37 and 38: -0.173 ns on 5 endpoints, 7 registers,
+  +0.0625 ns).
 - The repair stage picks the port budgets' reference register over three
   corners in one session, where sign-off picks it at one corner. On run 14's
   stepping B database this read `event_data[60]`'s output hold 6 ps more
