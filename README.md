@@ -297,7 +297,7 @@ changed four things against release 1.1 (run 16), with the RTL frozen:
 
 | Release | Commit | Runs | Verdicts |
 |---|---|---|---|
-| 1.5 | 74997f5 (the commit of this README records it) | 38 (fresh clone); trials in runs 35 to 37 | Stepping A and stepping B `SIGNOFF PASS` in `make signoff` and at the release bars (`signoff run --release`); no pending row; strict antenna deck: no gate over 220, one over 200 in each stepping; clock group 16.1 mW |
+| 1.5 | 74997f5 (6bf6bf4 records it) | 38 (fresh clone); trials in runs 35 to 37 | Stepping A and stepping B `SIGNOFF PASS` in `make signoff` and at the release bars (`signoff run --release`); no pending row; strict antenna deck: no gate over 220, one over 200 in each stepping; clock group 16.1 mW |
 | 1.4 | f7a8db3 (218b578 records it) | 34 (fresh clone); trials in runs 29 to 33 | Stepping A and stepping B `SIGNOFF OPEN`: every check passed but `mutants`, open on its pending row (25 of 30); stepping A after renewing the record; strict antenna deck: no gate over 220, one over 200 in stepping A; clock group 17.4 mW |
 | 1.3 | 85df47c | 28 (fresh clone); trials in runs 24 to 27 | Stepping A and stepping B `SIGNOFF OPEN`: every check passed but `mutants`, open on its pending row (25 of 30); strict antenna deck: no gate over 200; clock group 17.5 mW |
 | 1.2 | 8599e3c | 22 (fresh clone); before it 19 to 21 in one clone at 52d9bef, 3207224 and 4387033 | Stepping A and stepping B `SIGNOFF PASS`; strict antenna deck: no gate over 220 |
