@@ -47,16 +47,12 @@ the PDU inputs may arrive up to 2.9 ns after the clock edge, and the event
 outputs must be captured 3.3 ns before it. Drive every input with at least the
 strength of ``sg13g2_buf_2``, and keep each output's load near 10 fF.
 
-The top's clock tree must allow for the block's insertion delay. In run 39
-(commit a3a0305) stepping A's ``clk_core`` registers see the clock a mean
-2.73 ns after the ``clk_core`` pin at the slow corner, 1.73 ns at the
-typical corner and 1.17 ns at the fast corner, and its ``clk_ring``
-registers 1.43, 0.87 and 0.56 ns after the ``clk_ring`` pin. Stepping B's
-are 2.72, 1.73 and 1.16 ns for ``clk_core`` and 1.41, 0.87 and 0.55 ns for
-``clk_ring``.
-Release 1.5's were 2.74, 1.75 and 1.18 ns for ``clk_core`` and 1.38, 0.85
-and 0.54 ns for ``clk_ring``, and release 1.4's 3.06, 1.95 and 1.31 ns for
-``clk_core``. Each stepping's Liberty views are written from its own layout.
+The top's clock tree must allow for the block's insertion delay. In run 40
+(release 1.6, commit 5aa2d32) stepping A's ``clk_core`` registers see the
+clock a mean 2.73, 1.73 and 1.17 ns after the ``clk_core`` pin at the slow, typical and
+fast corners, and its ``clk_ring`` registers 1.43, 0.87 and 0.56 ns after the
+``clk_ring`` pin. Stepping B's are 2.72, 1.73 and 1.16 ns for ``clk_core`` and 1.41, 0.87 and 0.55 ns
+for ``clk_ring``. Each stepping's Liberty views are written from its own layout.
 
 Steppings
 ---------
@@ -77,29 +73,25 @@ that keeps the clock tree, the SRAMs and every flop in place.
      - 40 ps
      - 1.2 ns
      - ``build/flow/handoff`` (``make views``)
-     - Run 39 (commit a3a0305): every check of the sign-off command passed
-       but the record, which the new shift-mode constraints moved and which
-       was then renewed from this run. Setup +0.049 ns at the slow corner,
-       hold +0.050 ns at the fast corner, no pin over 1.2 ns, port skew
-       0.319 ns in the functional mode and 0.782 ns in the shift mode, clock
-       pin slew 133.5 ps, removal from the reset pins in the shift mode
-       +0.309 ns
+     - Release 1.6 (run 40, commit 5aa2d32): ``SIGNOFF PASS``, every own
+       check passed. Setup +0.049 ns at the slow corner, hold +0.050 ns at
+       the fast corner, no pin over 1.2 ns, port skew 0.319 ns in the
+       functional mode and 0.782 ns in the shift mode, clock pin slew
+       133.5 ps, removal from the reset pins in the shift mode +0.309 ns
    * - B
      - 60 ps
      - 0.8 ns
      - ``build/flow/b/handoff`` (``make views-b``)
-     - Run 39: every check passed but the record, as in stepping A. Setup
-       +0.0035 ns at the slow corner, hold +0.047 ns at the fast corner with
-       60 ps of uncertainty, no pin over 0.8 ns (worst 0.791 ns), port skew
-       0.312 ns in the functional mode and 0.761 ns in the shift mode, clock
-       pin slew 140.4 ps, removal from the reset pins in the shift mode
-       +0.290 ns, every clock wire of stepping A kept, 0.68% of the
-       instances touched by the ECO
+     - Release 1.6 (run 40): ``SIGNOFF PASS``, every own check passed.
+       Setup +0.0035 ns at the slow corner, hold +0.047 ns at the fast
+       corner with 60 ps of uncertainty, no pin over 0.8 ns (worst
+       0.791 ns), port skew 0.312 ns in the functional mode and 0.761 ns in
+       the shift mode, clock pin slew 140.4 ps, removal from the reset pins
+       in the shift mode +0.290 ns, every clock wire of stepping A kept,
+       0.68% of the instances touched by the ECO
 
-Release 1.5 (commit 74997f5) is the last release with ``SIGNOFF PASS`` in
-both steppings, but its shift mode gave the reset pins no input budget and
-no removal check. No run of the current constraints has ``SIGNOFF PASS`` in
-one sign-off run yet.
+Stepping B's setup margin of 3.5 ps and transition margin of 8.9 ps are met
+but small. The views of each stepping are those of run 40.
 
 Each stepping's views folder holds the flow's SDC (``mta.sdc``) and one for
 each mode (``mta_func.sdc``, ``mta_shift.sdc``). Stepping B's add
@@ -109,8 +101,7 @@ Power
 -----
 
 At the typical corner with the workload's activity the block draws 61.2 mW
-in each stepping, 16.1 mW of it in the clock group (run 39; release 1.2
-drew 125.7 mW).
+in each stepping, 16.1 mW of it in the clock group (run 40).
 
 The block's supply pins VDD and VSS are on TopMetal1. Connect them from the
 chip's TopMetal2 grid with vias only. TopMetal2 is the chip's, and the block
@@ -169,7 +160,7 @@ that check and broke the limit in the GDS. Tied SRAM inputs keep their short
 nets to their own tie cells. The plan gives the rule.
 Both steppings' GDS pass the kit's stricter antenna deck, which credits a
 diode only on the layers that join it to the gate: no gate is over 220, and
-two in stepping A and none in stepping B lie between 200 and 220 (run 39), one of them an SRAM address input of ``u_timing_unit.u_jitter`` at 204.0, named by the nearest pin and not traced. The sign-off
+two in stepping A and none in stepping B lie between 200 and 220 (run 40), one of them an SRAM address input of ``u_timing_unit.u_jitter`` at 204.0, named by the nearest pin and not traced. The sign-off
 antenna check, which is OpenROAD's, passes as well. If your flow adds wires
 to the block's pins, your own antenna check covers them.
 

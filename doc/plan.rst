@@ -217,56 +217,23 @@ routes the design again.
      - 46 mW at most
      - typical
 
-In release 1.3 (run 28) the tree alone met each target at the clock-tree
-stage: port registers within 0.283 ns of the mean, none over 300 ps, a mean
-insertion of 3.294 ns, and no clock pin over 150 ps at the typical corner
-(138 ps). On the extracted routes the port registers reached 0.539 ns from the
-mean (88 over 0.35 ns), and the repair stage after routing moved those 88 and
-four SRAM clock pins to other clock nets of their own clock. In run 28's
-sign-off of stepping A the port skew is 0.352 ns at the slow corner, the worst
-clock pin slew 131.8 ps at the typical corner and the clock group 17.5 mW with
-the workload's activity.
-
-In release 1.4 (run 34) the clock-tree stage read the port registers within
-0.307 ns of the mean (3 over 300 ps) and a mean insertion of 3.065 ns. The
-balance stage brought them from 0.876 to 0.281 ns on the global routes, and
-on the extracted routes before the repair stage they read 0.435 ns (one
-register over 0.35 ns) and every register 1.206 ns. After the repair stage
-sign-off reads 0.279 ns in the functional mode and 0.904 ns in the shift
-mode at the slow corner, 134.8 ps at the worst clock pin at the typical
-corner, and 17.4 mW in the clock group.
-
-In release 1.5 (run 38, which repeats the trial build of run 37) the
-clock-tree stage reads a mean insertion of 2.669 ns with the port registers
-within 0.399 ns of the mean (1 over 300 ps). On the global routes the
-balance stage reads every ``clk_core`` register within 0.708 ns of the mean
-and the port registers within 0.274 ns, and it needs no move for the shift
-mode. On the extracted routes before the repair stage every register reads
-0.832 ns and the port registers 0.331 ns, so the repair stage moves no clock
-gate, no register and no SRAM clock pin. It splits one leaf, sizes up three
-and clocks seven launch registers earlier. Sign-off reads 0.329 ns in the
-functional mode and 0.833 ns in the shift mode at the slow corner, a mean
-insertion of 2.743 ns, 132.6 ps at the worst clock pin at the typical
-corner, and 16.1 mW in the clock group. The read clock pin of
-``u_id_map.u_map_way3`` is 0.218 ns later than its earliest read register on
-the global routes, against the rule that an SRAM clock pin is never later
-than its registers, and setup and hold at that macro are met at sign-off.
-
-In run 39 the flow's hold repair also covers the reset pins and CAN receive
-lines (see *Clocks, resets and modes*), and the tree is release 1.5's: a mean
-insertion of 2.669 ns and the port registers within 0.399 ns of the mean at
-the clock-tree stage. On the global routes the balance stage reads every
-``clk_core`` register within 0.720 ns and moves four port registers, which
-then read 0.277 ns. On the extracted routes before the repair stage every
-register reads 0.781 ns and the port registers 0.320 ns, and the repair
-stage moves no clock gate, no register and no SRAM clock pin; it clocks four
-launch registers earlier. Sign-off reads 0.319 ns in the functional mode and
-0.782 ns in the shift mode at the slow corner, a mean insertion of 2.727 ns,
-133.5 ps at the worst clock pin at the typical corner, and 16.1 mW in the
-clock group. On the global routes the read clock pins of the four map ways
-read 0.47, 0.59, 0.16 and 0.25 ns later than their earliest read registers,
-with no clock net in reach of the balance stage; setup and hold at those
-macros are met at sign-off.
+In release 1.6 (run 40) the clock-tree stage reads a mean insertion of
+2.669 ns with the port registers within 0.399 ns of the mean (1 over
+300 ps). On the global routes the balance stage reads every ``clk_core``
+register within 0.720 ns of the mean and moves four port registers, which
+then read within 0.277 ns; it needs no move for the shift mode. On the
+extracted routes before the repair stage every register reads 0.781 ns and
+the port registers 0.320 ns, so the repair stage moves no clock gate, no
+register and no SRAM clock pin; it clocks four launch registers earlier.
+Sign-off of stepping A reads 0.319 ns in the functional mode and 0.782 ns in
+the shift mode at the slow corner, a mean insertion of 2.727 ns, 133.5 ps at
+the worst clock pin at the typical corner, and 16.1 mW in the clock group.
+On the global routes the read clock pins of the four map ways read 0.47,
+0.59, 0.16 and 0.25 ns later than their earliest read registers, with no
+clock net in reach of the balance stage, against the rule that an SRAM clock
+pin is never later than its registers; setup and hold at those macros are met
+at sign-off. The flow's hold repair covers the reset pins and CAN receive
+lines too (see *Clocks, resets and modes*).
 
 The clock-tree stage reports each figure in its log (``clk_core arrival``,
 ``port registers``, ``tap chains tuned``, ``trunk balanced``, ``clock pin slew
@@ -740,7 +707,7 @@ The formal checks behind the mutants that the testbench cannot catch
 (``tests/proofs``) run in CI (``make proofs``), each against its expected
 verdict, so that a change which breaks one of them fails CI.
 
-In release 1.5 (run 38) the mutant check catches 26 of 30 mutants over all
+In release 1.6 (run 40) the mutant check catches 26 of 30 mutants over all
 modules by the twelve sign-off runs alone, and the runs cover 99.2% of the
 lines and 98.4% of the branches. The extra runs ``reset_ports`` and
 ``channel_enable`` do not count at a release.

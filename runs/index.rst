@@ -361,3 +361,12 @@ the 1.788 mm2 of macros.
      - 0
      - 0
      - as run 34
+   * - `40 <40-release-1.6.rst>`_
+     - 0f07b1c, flow of a3a0305 (constraints of d0d2e88), bench of 27af454, fresh clone of 5aa2d32
+     - Release 1.6: ``make signoff`` of both steppings with the renewed record, ``SIGNOFF PASS`` in both and every own check passed; the release bars passed in both; every figure equal to run 39's
+     - +0.049 (A), +0.0035 (B)
+     - 0.00
+     - +0.0502 (A), +0.0473 (B, 60 ps)
+     - 0
+     - 0
+     - as run 34
