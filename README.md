@@ -137,7 +137,7 @@ Earlier releases' figures are in their run records (see *Releases*).
 
 | Release | Commit | Runs | Verdicts |
 |---|---|---|---|
-| 1.6 | 5aa2d32 (run 40's record is committed after it) | 40 (fresh clone) | Stepping A and stepping B `SIGNOFF PASS` in `make signoff` and at the release bars (`signoff run --release`); no pending row; reset pins and CAN receive lines held to the shift budget with removal checked; strict antenna deck: no gate over 220, two over 200 in stepping A; clock group 16.1 mW |
+| 1.6 | 5aa2d32 (b8e0a58 records it) | 40 (fresh clone) | Stepping A and stepping B `SIGNOFF PASS` in `make signoff` and at the release bars (`signoff run --release`); no pending row; reset pins and CAN receive lines held to the shift budget with removal checked; strict antenna deck: no gate over 220, two over 200 in stepping A; clock group 16.1 mW |
 | 1.5 | 74997f5 (6bf6bf4 records it) | 38 (fresh clone); trials in runs 35 to 37 | Stepping A and stepping B `SIGNOFF PASS` in `make signoff` and at the release bars (`signoff run --release`); no pending row; its shift mode gave the reset pins a 0 ns input delay and no removal or hold check; strict antenna deck: no gate over 220, one over 200 in each stepping; clock group 16.1 mW |
 | 1.4 | f7a8db3 (218b578 records it) | 34 (fresh clone); trials in runs 29 to 33 | Stepping A and stepping B `SIGNOFF OPEN`: every check passed but `mutants`, open on its pending row (25 of 30); stepping A after renewing the record; strict antenna deck: no gate over 220, one over 200 in stepping A; clock group 17.4 mW |
 | 1.3 | 85df47c | 28 (fresh clone); trials in runs 24 to 27 | Stepping A and stepping B `SIGNOFF OPEN`: every check passed but `mutants`, open on its pending row (25 of 30); strict antenna deck: no gate over 200; clock group 17.5 mW |
